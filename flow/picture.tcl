@@ -1,0 +1,28 @@
+# ------------------------------------------------------------------
+# picture.tcl : layout picture of the placed design
+# ------------------------------------------------------------------
+
+source flow/settings.tcl
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+read_lef $macro_lef
+read_def $build_dir/place/mcb.def
+
+# The supply mesh covers the cells, so it is left out of the picture only.
+set block [ord::get_db_block]
+foreach name [list $power_net $ground_net] {
+    set net [$block findNet $name]
+    foreach swire [$net getSWires] {
+        odb::dbSWire_destroy $swire
+    }
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+    }
+}
+
+save_image -resolution 0.2 $build_dir/place/mcb.png
