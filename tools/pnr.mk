@@ -1,0 +1,80 @@
+# ------------------------------------------------------------------
+# pnr.mk : layout stages run with laypnr
+# ------------------------------------------------------------------
+
+# Included by the top Makefile and run from the repository root. Each stage
+# reads the database that the stage before it saved, and redo-STAGE runs
+# one stage alone from there.
+
+REVISION ?= base
+
+PNR_DESIGN  := mcb_$(REVISION)
+PNR_DIR     := build/$(PNR_DESIGN)
+PNR_NETLIST := $(PNR_DIR)/synth/mcb.v
+PNR_SCRIPTS := flow/settings.tcl flow/scan.tcl
+PNR_STAGES  := floorplan pdn place
+
+LAYPNR   := DESIGN=$(PNR_DESIGN) laypnr -exit
+OPENROAD := DESIGN=$(PNR_DESIGN) openroad -exit
+
+.PHONY: floorplan pdn place picture check-floorplan check-floorplan-cases \
+        $(addprefix redo-,$(PNR_STAGES))
+
+floorplan: $(PNR_DIR)/floorplan/mcb.odb
+pdn:       $(PNR_DIR)/pdn/mcb.odb
+place:     $(PNR_DIR)/place/mcb.odb $(PNR_DIR)/place/mcb.png
+
+# ------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------
+
+# Each stage logs to its own folder and shows the log's end when it fails.
+define run_stage
+	mkdir -p $(PNR_DIR)/$(1)
+	$(LAYPNR) flow/$(1).tcl > $(PNR_DIR)/$(1)/$(1).log 2>&1 \
+	  || { tail -n 40 $(PNR_DIR)/$(1)/$(1).log; exit 1; }
+	grep -h -e 'LPN-0001' $(PNR_DIR)/$(1)/$(1).log | sed 's/^/  /'
+endef
+
+$(PNR_DIR)/floorplan/mcb.odb: flow/floorplan.tcl $(PNR_SCRIPTS) $(PNR_NETLIST)
+	$(call run_stage,floorplan)
+
+$(PNR_DIR)/pdn/mcb.odb: flow/pdn.tcl $(PNR_SCRIPTS) $(PNR_DIR)/floorplan/mcb.odb
+	$(call run_stage,pdn)
+
+$(PNR_DIR)/place/mcb.odb: flow/place.tcl $(PNR_SCRIPTS) constraints/func.sdc $(PNR_DIR)/pdn/mcb.odb
+	$(call run_stage,place)
+	grep -h -e '^check:' -e '^worst slack' -e '^tns' -e '^scan:' $(PNR_DIR)/place/place.log
+
+$(addprefix redo-,$(PNR_STAGES)): redo-%:
+	$(call run_stage,$*)
+
+# ------------------------------------------------------------------
+# Picture and floorplan check
+# ------------------------------------------------------------------
+
+# laypnr draws no pictures, so openroad draws the placed DEF.
+$(PNR_DIR)/place/mcb.png: flow/picture.tcl $(PNR_DIR)/place/mcb.odb
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(PNR_DIR)/place/picture.log 2>&1 \
+	  || { tail -n 20 $(PNR_DIR)/place/picture.log; exit 1; }
+
+picture: $(PNR_DIR)/place/mcb.png
+
+check-floorplan: $(PNR_DIR)/place/mcb.odb
+	$(OPENROAD) -no_splash scripts/check_floorplan.tcl > $(PNR_DIR)/place/check_floorplan.log 2>&1; \
+	  status=$$?; grep -v -e '^\[' -e '^read ' $(PNR_DIR)/place/check_floorplan.log; exit $$status
+
+# Each case is a sed edit of the placed DEF whose "# expect:" line names the
+# figure that the check must report as a miss.
+check-floorplan-cases: $(PNR_DIR)/place/mcb.odb
+	@for edit in tests/cases/floorplan_*.sed; do \
+	  expect=$$(sed -n 's/^# expect: //p' $$edit); \
+	  sed -f $$edit $(PNR_DIR)/place/mcb.def > $(PNR_DIR)/place/case.def; \
+	  CHECK_DEF=$(PNR_DIR)/place/case.def $(OPENROAD) -no_splash scripts/check_floorplan.tcl \
+	    > $(PNR_DIR)/place/case.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] || [ -z "$$expect" ] || ! grep -q "^$$expect.*MISS$$" $(PNR_DIR)/place/case.log; then \
+	    echo "$$edit: exit $$status, no miss of '$$expect'"; exit 1; \
+	  fi; \
+	  echo "$$edit: rejected"; grep "^$$expect.*MISS$$" $(PNR_DIR)/place/case.log | sed 's/^/  /'; \
+	done
