@@ -1,0 +1,130 @@
+=========================
+Iller-MCB Design Review
+=========================
+
+1 Findings
+==========
+
+The architecture of the Iller-MCB Block Specification was reviewed against the requirements before
+design work began. Each finding is a fault shown by a case worked through the first version of the
+architecture, and the specification carries every fix. Later changes to the architecture are
+reviewed in the same way and added here. The findings are listed below with the most severe first,
+each with the bench run or sign-off check that shows the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 27 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - AHB-Lite inputs and outputs both registered at the pins. A read sampled at edge k can change
+       ``hreadyout`` only at edge k+1, where the master already ends the data phase. A default of 1
+       returns the previous read's data, and a default of 0 adds a wait state to IDLE transfers,
+       which AHB-Lite forbids. The two-cycle ERROR response cannot start.
+     - high
+     - The address-phase inputs feed the slave's state directly, and ``hreadyout``, ``hresp`` and
+       ``hrdata`` come from data-phase registers.
+     - test=ahb, against the bench's AHB-Lite protocol checker
+   * - R2
+     - Head-queue reads issued from the entries held alone. A port with 10 flits behind a head that
+       waits for a unit without credit issues reads in four consecutive cycles, and the fourth lands
+       in a full three-entry queue. The flit is lost, and its buffer entry and L2 credit never return.
+     - high
+     - A read is issued only while the entries held plus the reads in flight number fewer than
+       three.
+     - test=backlog, test=random, arbitration model
+   * - R3
+     - First transfer after a reset lost in a reset synchronizer. ``hresetn`` released at an
+       ``hclk`` edge reaches the slave two edges later, so the first NONSEQ is dropped and ended with
+       OKAY. A unit credit or arm in the first core cycle after ``core_rst_n`` rises is dropped the
+       same way, and two lost credits cut a unit to 6/7 of its rate.
+     - high
+     - Both reset pins are synchronous to their clocks and drive synchronous resets directly, and
+       every port takes a transfer in the first cycle after reset. Both credit links are
+       sender-initialized.
+     - test=resets, with an L2 flit, a unit credit, an arm and an AHB-Lite access in the first cycle
+       after each reset
+   * - R4
+     - Clock-gated banks miss the synchronous reset. The gate enables come from registers that clear
+       at the first reset edge, so the gates close and head entries, barrier slots and configuration
+       keep stale values. After a reset in mid-traffic stale flits reach the units, and a four-state
+       simulation shows X on ``cu_<j>_valid``.
+     - high
+     - Every clock-gate enable includes its domain's reset.
+     - test=resets, the project's four-state simulation after reset, sign-off gatesim
+   * - R5
+     - Short resets leave the two halves of a clock-crossing FIFO out of step. A one-cycle core reset
+       falls between ``hclk`` edges 64% of the time, so only the core halves are reset. The request
+       FIFO then replays five stale writes into the cleared register file, and the response FIFO
+       returns stale data with OKAY. A one-cycle fabric reset replays up to eight stale writes.
+     - high
+     - Each FIFO half passes its reset to the other by request and acknowledge, and neither half
+       leaves reset until both have been reset. The slave answers ERROR until the handshake ends.
+     - test=resets, with one-cycle resets of each domain in mid-traffic and AHB-Lite accesses
+       before, during and right after them
+   * - R6
+     - Static IR drop judged at the typical corner although the targets hold at SS. 3% of 0.63 V is
+       18.9 mV against 21 mV at 0.7 V, each macro draws 11% more current, and leakage at SS and 100 C
+       is 7 to 10 times higher. A grid that passes at TT with under 20% margin fails at SS.
+     - high
+     - IR drop and power are judged at SS, and the locked limits set the power corner to SS.
+     - Sign-off ir at SS, fed at the chip grid's pitch
+   * - R7
+     - Latency counted from the capture edge. A flit driven on the L2 pins in cycle t reached the
+       unit pins in cycle t+7 in the first pipeline, so one spare cycle remained, and the reserve and
+       margin stages together came to 9.
+     - medium
+     - Latency counts from the cycle in which the flit is driven to the cycle in which it is
+       visible. The crossbar writes the unit pin register directly, which gives 6 cycles with one
+       reserve stage and one cycle of margin.
+     - test=latency, figure uncontended_latency_cycles
+   * - R8
+     - Egress credit loop longer than small unit queues. Over a round trip of 7 cycles a unit of
+       depth 4 runs at 4/7 of a flit per cycle, and with all ports sending to all units the block
+       delivers 4.6 flits per cycle instead of 8.
+     - medium
+     - The unit queue depth is a configuration field with reset value 8 and range 1 to 15, and the
+       interface states the depth that full rate needs.
+     - test=workload at depth 8, test=credits at a small depth
+   * - R9
+     - An arm and a count-down of one slot at one edge lose one of the two writes, and the unit never
+       gets its completion. An arm of zero bytes never completes.
+     - medium
+     - The two are merged, so the slot is armed with the arm's bytes less the flit's. An arm of zero
+       bytes is an error and completes nothing.
+     - test=barrier, barrier model
+   * - R10
+     - A credit pulse beyond a unit's depth cannot be detected with receiver-initialized credits. A
+       ninth pulse to a depth-8 unit lets the block overrun the unit's queue, and a counter that
+       wraps at 15 stops every port.
+     - medium
+     - The link is sender-initialized, and the block counts the flits outstanding against the depth
+       field. A pulse with no flit outstanding is an error, is dropped and leaves the count at 0.
+     - test=errors, test=credits
+   * - R11
+     - Macro clock pins (25 fF each) added to the register tree after it is built. One such pin on a
+       leaf net of about 10 fF gives about 80 ps of slew at TT against the 60 ps limit, and moves the
+       clocks of the flops next to the macros against the macros' 55 ps hold requirement.
+     - medium
+     - The two clock pins of each macro get a clock buffer of their own in the macro's channel, a
+       sink of the tree from the start.
+     - Sign-off clocks (clock-pin slew at TT) and slack (hold at FF)
+   * - R12
+     - Macro channels of 6 um cannot hold the hold buffers. Each macro input needs about five
+       buffers for 50 ps of hold plus the 10% derate at FF, and a channel between two pin edges
+       needs about 48 um2 of buffers in 56 um2 of usable rows.
+     - medium
+     - Channels of at least 8 um with a 0.5 um halo.
+     - scripts/check_floorplan (channel widths and use), global-route overflow in the run table,
+       sign-off slack (hold at FF)
+   * - R13
+     - The specification's utilization counts the core less the keep-out, while sign-off's counts
+       the whole core and the taps, so 42% in the one reads about 41.7% in the other.
+     - low
+     - None needed. The keep-out holds no cells, so the specification's utilization leaves it out.
+       The floorplan check measures it and sign-off's figure is recorded beside it.
+     - scripts/check_floorplan in CI, both figures in the run table

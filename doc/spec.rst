@@ -1,0 +1,565 @@
+=============================
+Iller-MCB Block Specification
+=============================
+
+1 Design
+========
+
+Iller-MCB is the multicast broadcaster of one GPU cluster. It sits between the L2 network and the
+eight compute units of the cluster, and it copies each L2 fill flit into the shared memory of each
+unit that the destination mask of the flit names. Four ingress ports take 128-bit flits over credit
+links and buffer up to 64 flits each in register-file macros. A multicast arbiter grants each of the
+eight egress ports one flit per cycle, round-robin over the ingress ports, and a flit leaves its
+buffer once all units in its mask have taken it. Each unit also arms barrier slots with an expected
+byte count. Delivered bytes count the slot down, and a completion is returned to the unit when the
+count reaches zero.
+
+The block is implemented flat in ASAP7 with twelve 64x64 register-file macros. Traffic runs in the
+core domain at 1.1 GHz. Configuration and error status are read and written over 32-bit AHB-Lite in
+the fabric domain at 400 MHz, and two mixed-clock FIFOs carry the accesses between the domains. The
+chip holds 18 clusters and 18 copies of the block.
+
+Two revisions share one RTL tree, one outline and one pin map. The base revision ties the
+power-manager event pins low. The final revision adds a monitor to each of the twelve ports and
+drives those pins (section 11). The define ``MCB_MONITORS`` selects the final revision, and the top
+module is ``mcb`` in both. Ports, timing at the pins and registers are specified in the Iller-MCB
+Interface Specification.
+
+1.1 Targets
+-----------
+
+The targets below are the specification's limits for both revisions. Timing holds at the SS corner
+(0.63 V, 100 C) with 5% OCV, and hold time is also met at the FF corner.
+
+================================  =====================================================
+Target                            Value
+================================  =====================================================
+Core clock                        1.1 GHz (0.909 ns)
+Fabric clock                      400 MHz (2.5 ns), asynchronous to the core clock
+Scan shift clock                  100 MHz on both clock pins
+Clock uncertainty                 27 ps setup, 8 ps hold
+L2 input and output delay         500 ps
+Compute-unit input/output delay   320 ps
+Event output delay                450 ps
+AHB-Lite input and output delay   1.1 ns
+Broadcast throughput              8 flits per cycle delivered, four ports to all units
+Disjoint throughput               4 flits per cycle admitted
+Uncontended flit latency          at most 8 cycles, ingress pin to each destination pin
+Completion latency                at most 4 cycles after the last delivery
+Barrier slots                     8 to 32 per unit
+Placed cells                      about 48,000 base, about 52,000 final
+Utilization                       42 to 43% base, near 46% final, in one outline
+Vt mix                            SLVT at most 35% of cells, LVT unrestricted
+Layers                            M1 to M7 for signals, M8 and M9 for power
+Static IR drop                    3% of the supply on each rail, at SS
+================================  =====================================================
+
+2 Units
+=======
+
+The RTL has one module per file, and the macros, clock gates and synchronizers sit behind wrappers.
+The table lists each unit with its instance count and the trial cell estimate that the first
+synthesis replaces. The estimates count all instances of a unit.
+
+====================  ==================  =====  ============================================  =========
+Unit                  Module              Count  Function                                      Cells
+====================  ==================  =====  ============================================  =========
+Ingress               ``mcb_ingress``     4      Pin registers, parity check, buffer write,    9,000
+                                                 three-entry head queue, launch register,
+                                                 L2 credit return
+Buffer                ``mcb_sram_64x64``  12     Wrapper of the ``fakeregfile_64x64`` macro    macro
+Arbiter               ``mcb_arbiter``     1      Request matrix, mask clear, pop, egress       800
+                                                 credit counters
+Round-robin arbiter   ``mcb_rr_arbiter``  8      4-way grant for one unit, inside the arbiter  in arbiter
+Crossbar and egress   ``mcb_egress``      8      4:1 flit select, unit pin registers,          8,000
+                                                 credit pin register
+Barrier               ``mcb_barrier``     8      Slot table, arm, count-down, completion       10,000 at
+                                                                                               16 slots
+Register file         ``mcb_regs``        1      Configuration, sticky error status,           1,500
+                                                 error counters
+AHB slave             ``mcb_ahb_slave``   1      AHB-Lite protocol, wait states,               400
+                                                 ERROR responses
+Clock crossing        ``mcb_cdc_fifo``    2      Mixed-clock FIFO of depth 4, Gray pointers,   800
+                                                 flop storage, reset handshake
+Synchronizer          ``mcb_sync``        many   Two plain flops for each bit, reset to 0
+Clock gate            ``mcb_clock_gate``  many   Wrapper of the kit's ICGx1 cell
+Monitor (final only)  ``mcb_monitor``     12     Credit-stall counter, occupancy accumulator,  3,800
+                                                 window latch, event
+====================  ==================  =====  ============================================  =========
+
+3 Data Flow and Pipeline
+========================
+
+3.1 Ingress
+-----------
+
+Each ingress port captures ``l2_<i>_valid`` and the flit fields in a pin register at each core edge.
+In the next cycle the parity of the pin register is checked and the flit is admitted or dropped. A
+flit with an empty destination mask is dropped and its credit is returned. A flit that arrives while
+the buffer holds 64 entries, counting entries that have not been freed, is dropped without a credit,
+because the sender had none to spend. Any other flit is written into the buffer at the write
+pointer.
+
+The buffer of a port consists of three macros written at one address. Their contents are given
+below.
+
+=========  ==============================================================
+Macro      Bits 63 to 0
+=========  ==============================================================
+0          ``data[63:0]``
+1          ``data[127:64]``
+2          ``header[31:0]`` in 63:32, ``be[15:0]`` in 31:16, ``parity[15:0]`` in 15:0
+=========  ==============================================================
+
+The write mask pins are tied high. A flit written at the end of one cycle can be read in the next.
+The read side issues a macro read when the buffer holds an entry that has not been read and the
+entries held in the head queue plus the reads in flight number fewer than three. The decision uses
+registered state only. No path runs from a grant to a macro pin, and the queue cannot overflow
+(Design Review, R2). The read data is captured into the three-entry head queue at the next edge,
+after the macro's clock-to-output time. Three entries just cover the refill loop at one pop per
+cycle, and no register may be added on the read address or the read data. The parity of the head
+entry is checked once for each flit.
+
+The front entry of the head queue presents a valid bit and its remaining mask to the arbiter. At
+each edge at which the port receives any grant, the payload, byte enables, parity, offset, last
+flag, slot and byte count of the front flit are copied into the launch register of the port, which
+the crossbar reads in the next cycle. Only the valid bit and the mask enter the arbitration loop.
+
+3.2 Arbitration Loop
+--------------------
+
+A port requests unit ``j`` when its head entry is valid, bit ``j`` of its remaining mask is set and
+unit ``j`` has a credit available. Each unit has a 4-way round-robin arbiter that grants one port
+per cycle and moves its pointer past the granted port. One port can be granted by several units in
+one cycle, which is how a flit is multicast. Granted bits are cleared from the remaining mask. When
+the mask becomes empty the head pops at the same edge, and the next entry is presented in the next
+cycle without a bubble.
+
+The loop runs from the head-valid and mask registers of all four ports through the request matrix,
+the eight arbiters, the mask clear and the pop back to the head registers. It closes in one core
+cycle. The arbiter, the head masks and the credit counters are placed together at the centre of the
+south half, and only grant and select signals travel with the data. The budget below counts about 35
+ps a gate at SS with the synthesis derate and ordinary fan-out, a planning figure.
+
+===============================================  ===========
+Step                                             Budget (ps)
+===============================================  ===========
+Clock to output of the head registers            60
+Request (valid, mask bit and registered credit)  35
+Round-robin grant                                140
+Mask clear and pop                               105
+Fan-out of the pop                               35
+Next-entry select and load of valid and mask     70
+Wire within the arbiter region                   100
+Setup and uncertainty                            60
+Total, against 909                               605
+===============================================  ===========
+
+The credit-available bit is registered from the next value of the counter and adds no adder to the
+loop. The mask of the next entry is selected ahead of the pop from registered state or from the
+arriving read, and the late pop drives only the final 2:1 select.
+
+3.3 Crossbar and Egress
+-----------------------
+
+The grants and the one-hot port select of each unit are registered at the end of the arbitration
+cycle. In the next cycle each egress port selects one of the four launch registers and loads the
+unit pin register, and the flit is visible on the unit pins one cycle later. Each unit has a credit
+counter of outstanding flits that a grant raises by one and a returned credit lowers by one. A unit
+is eligible while its count is below its configured queue depth.
+
+The crossbar spans the block from the ingress ports on the south edge to the unit pins on the west
+and east edges. Each launch register carries 189 bits (128 data, 16 byte enables, 16 parity bits, 18
+offset bits, the last flag, 5 slot bits and 5 byte-count bits), and the 4:1 select of each unit sits
+beside its pin register. The centre band therefore carries the four launch buses to both sides, and
+756 wires cross any vertical line through it. The horizontal signal layers M4 and M6 give about 36
+tracks per um (48 nm and 64 nm pitch). With 60% of them left for the trunk after local wiring and
+the M6 straps, the band needs about 35 um of height. Cells are placed beneath it. One cycle of the
+latency budget is held back for a crossbar retiming stage, should the longest branch (about 250 um,
+from port 0 to unit 4) miss the cycle.
+
+3.4 Count-Down Loop
+-------------------
+
+Each barrier keeps an armed flag and a 20-bit remaining count for each slot. The slot and byte count
+(0 to 16) of the delivered flit are taken from the unit pin register. In one cycle the count of the
+slot is read, the byte count is subtracted and the result is written back, and back-to-back flits to
+one slot do not stall. A result of zero disarms the slot and registers a completion, which is loaded
+into the done pin register at the next edge. The barrier sits next to its egress port.
+
+======================================================  ===========
+Step                                                    Budget (ps)
+======================================================  ===========
+Clock to output of the pin register and the slot table  60
+Slot decode and its fan-out to the slots                70
+Select of the remaining count (16:1 at 16 slots)        175
+20-bit subtraction of the byte count                    210
+Zero and borrow tests                                   105
+Write-back enables, fan-out of about 22, and select     105
+Wire within the barrier                                 25
+Setup and uncertainty                                   60
+Total, against 909                                      810
+======================================================  ===========
+
+The first synthesis found this loop among the longest paths of the block, with little slack. The
+loop must not gain logic, and each doubling of ``BARRIER_SLOTS`` adds a level to the select.
+
+3.5 Latency
+-----------
+
+An uncontended flit takes the path below. Cycle 0 is the cycle in which the flit is driven on the
+``l2_<i>_*`` pins, and each row is the edge at the end of that cycle.
+
+=============  ====================================================================
+End of cycle   Stage
+=============  ====================================================================
+0              Ingress pin register
+1              Macro write
+2              Macro read, data valid after the clock-to-output time
+3              Head queue entry
+4              Grant and select registered, flit copied into the launch register
+5              Crossbar into the unit pin register
+6              Flit visible on ``cu_<j>_*`` during this cycle
+=============  ====================================================================
+
+Six cycles are used against the limit of eight. One more is held back for a crossbar retiming stage
+and one is margin. The completion path takes the slot and byte count from the unit pin register,
+counts down at the end of the delivery cycle and loads the done pin register one edge later. The
+completion is visible two cycles after the last delivery, against the limit of four.
+
+3.6 Throughput and Credit Round Trip
+------------------------------------
+
+With all four ports sending to all eight units, each unit takes one flit per cycle and eight flits
+are delivered per cycle. With disjoint masks, each port pops one flit per cycle and four flits are
+admitted per cycle. Both rates need a grant in each cycle for each unit, and the credits of the unit
+must come back in time.
+
+A credit spent by a grant at the end of cycle c follows the loop below. Here ``u`` is the number of
+cycles from the cycle in which the unit sees a flit on its pins to the cycle in which it drives the
+credit pulse.
+
+==========  ==============================================================
+Cycle       Event
+==========  ==============================================================
+c           Grant spends the credit, counter raised at the end of the cycle
+c+1         Crossbar into the unit pin register
+c+2         Flit visible on the unit pins
+c+2+u       Credit pulse on ``cu_<j>_credit``, captured by its pin register
+c+3+u       Counter lowered at the end of the cycle
+c+4+u       Credit available to the arbiter, next grant at the end of the cycle
+==========  ==============================================================
+
+The round trip is therefore ``u + 4`` cycles. At full rate the credits of the last ``u + 3`` grants
+are outstanding when the next grant is made. A depth of at least ``u + 4`` is needed, and a depth
+``D`` below it gives ``D / (u + 4)`` flits per cycle. A compute unit that registers its pins as this
+block does captures the flit at the end of cycle c+2, writes it into its queue at the next edge,
+frees the entry one cycle later and drives the credit from its output register. For such a unit
+``u`` is 3 and the round trip is seven cycles. The queue depth resets to 8, which gives full rate
+over that round trip and still covers a round trip of eight cycles, should the reserved crossbar
+retiming stage be added. A depth of 4 gives 4/7 of a flit per cycle with such a unit (Design Review,
+R8).
+
+The L2 credit loop has 64 credits against an uncontended round trip of about eight cycles and does
+not limit the admitted rate.
+
+4 Clocks, Resets and Modes
+==========================
+
+4.1 Clocks and Modes
+--------------------
+
+The clocks below carry the names that the constraints and the sign-off limits use.
+
+=======  ============  ===================================  =============
+Clock    Port          Functional period                    Shift period
+=======  ============  ===================================  =============
+Core     ``core_clk``  0.909 ns (1.1 GHz)                   10 ns
+Fabric   ``hclk``      2.5 ns (400 MHz), asynchronous       10 ns
+=======  ============  ===================================  =============
+
+Mode ``func`` holds ``scan_en`` at 0, and mode ``shift`` holds it at 1 with both clocks at 100 MHz.
+The SS corner binds setup and the FF corner binds hold, with 5% OCV on cells and nets and 10% more
+on the macros, whose view is typical only. Each signal that crosses between the clocks goes through
+a two-flop synchronizer, except the FIFO storage, which is written in one domain and read in the
+other under a Gray-coded pointer that has been synchronized. Each crossing is bounded to one core
+period.
+
+4.2 Resets
+----------
+
+``core_rst_n`` and ``hresetn`` are synchronous to their clocks, as the reset controller of the
+cluster delivers them. Each drives the registers of its domain as a synchronous reset, through a
+buffer tree timed like any input of that domain. The scan flops of the kit have no asynchronous
+reset, and this keeps the whole design scannable. The enable of each clock gate includes the reset
+of its domain, and gated banks are cleared as well (Design Review, R4).
+
+A reset of the core domain alone clears the buffer pointers, the head queues, the launch and pin
+registers, the credit counters, the barrier slots and the register file. ``core_rst_n`` is the
+cluster reset, and the L2 sender side and the compute units are reset with it. Both credit links are
+sender-initialized, and the block returns no credit at reset. A reset of the fabric domain alone
+clears the AHB slave and leaves traffic and the register file untouched. Either reset clears both
+halves of both clock-crossing FIFOs. Each port accepts a transfer in the first cycle after the reset
+of its domain ends (Design Review, R3).
+
+4.3 Reset Handshake
+-------------------
+
+A reset of one domain must reach both halves of each FIFO, or a short reset in one domain leaves the
+pointers of the other half out of step and stale entries are replayed (Design Review, R5). Each FIFO
+half therefore passes its reset to the other half by a four-phase request and acknowledge through
+synchronizers. A half whose reset pin is asserted holds itself in reset and raises its request. The
+other half acknowledges and holds itself while it sees the request. Once the acknowledge has arrived
+and the reset pin has been released, the request falls. The other half then withdraws its
+acknowledge, and each half leaves its hold when it sees neither a request nor an acknowledge. The
+pointers return to 0 only while the other half is known to be held. A reset pulse of one cycle in
+either domain is enough. A reset that arrives while a half still waits for the acknowledge of an
+earlier handshake to fall raises its request after that handshake has ended.
+
+The AHB slave answers ERROR while the write half of the request FIFO is held, and it ends an access
+that is waiting for its response with ERROR when that hold begins. The ERROR windows in ``hclk``
+cycles are given in the Iller-MCB Interface Specification, section 11.3.
+
+5 Errors
+========
+
+Errors do not stop traffic. Each is recorded as a sticky status bit and counted, and the flit
+concerned is delivered, dropped or counted as the Interface Specification states. The stage at which
+each class is detected is listed below.
+
+==============  ==================================================================
+Class           Detected at
+==============  ==================================================================
+PARITY_IN       Ingress pin register, in the cycle after capture
+PARITY_BUF      Head queue entry, once for each flit read from the buffer
+EMPTY_MASK      Ingress admission, in the cycle after capture
+NO_CREDIT       Ingress admission, when 64 entries are held
+SLOT_RANGE      Barrier, on an arm and on a delivered flit
+NOT_ARMED       Barrier, on a delivered flit
+UNDERFLOW       Barrier, on a delivered flit
+ARM_BUSY        Barrier, on an arm
+ARM_ZERO        Barrier, on an arm
+CREDIT_OVER     Egress credit counter, on a credit pulse
+==============  ==================================================================
+
+Each source registers its error pulse, and the register file registers the pulses again before it
+sets status bits and adds to the counters. No error path reaches across the block in one cycle. The
+counter of SLOT_RANGE adds up to 16 pulses in one cycle, and this sum with its saturation is among
+the longest paths of the block.
+
+6 Floorplan
+===========
+
+6.1 Outline
+-----------
+
+The outline is a rectangle of about 1.6:1, fixed at RTL freeze so that the base starts at 42 to 43%
+utilization and the final reaches near 46%. Utilization counts standard cells and macros over the
+core area less the keep-out. The trial outline follows from the figures below.
+
+==============================================  =============
+Term                                            Value
+==============================================  =============
+Standard cells, 48,000 at about 0.146 um2       7,008 um2
+Macros, 12 at 8.36 x 28 um                      2,809 um2
+Cells and macros                                9,817 um2
+Core less keep-out at 42.5%                     23,099 um2
+Keep-out, 25 x 25 um                            625 um2
+Core                                            23,724 um2
+Width x height at 1.6:1                         194.8 x 121.8 um
+Trial outline                                   195 x 122 um
+Utilization of the trial outline                42.4%
+==============================================  =============
+
+The floorplan script rounds the outline to the row and track grid. The final's 52,000 cells at the
+same average area give 44.9% in this outline. The monitors consist mostly of counter and accumulator
+registers, which are larger than the average cell, and the plan's figure of near 46% allows for
+them. Sign-off's utilization counts the whole core and the taps, so it differs from the
+specification's by the keep-out and the taps (Design Review, R13). The floorplan check script
+reports both.
+
+The 25 x 25 um keep-out at the north-east corner holds the cluster's thermal sensor and process
+monitor. It is blocked for placement and for routing on all layers, M8 and M9 included, and no pin
+lies along it.
+
+6.2 Regions
+-----------
+
+The floorplan follows the data flow from the south edge to the west and east edges. The regions are
+listed from south to north.
+
+==========================  ====================================================================
+Region                      Contents
+==========================  ====================================================================
+South strip, about 10 um    Ingress pin registers and credit return, each port above its pins
+Macro band, about 29 um     Twelve macros in four groups of three, one group above each port
+South centre                Head queues, launch registers, arbiter and egress credit counters
+Centre band, about 35 um    Crossbar trunk running west and east, with cells beneath
+West and east strips        Unit pin registers, crossbar selects and barriers, in unit order
+North centre                Register file, AHB slave, clock-crossing FIFOs and synchronizers
+==========================  ====================================================================
+
+6.3 Macro Groups and Channels
+-----------------------------
+
+Each macro has all of its signal pins on one long edge on M4, and its M4 supply stripes run across
+it. Macros are placed in R0 (pins to the west) or MY (pins to the east) only. In each group, two
+macros face each other across one channel. The third faces a neighbouring channel, and no channel
+serves more than two pin edges. Each pin edge faces a channel of at least 8 um, and each macro has a
+0.5 um halo.
+
+The channel width comes from the hold buffers (Design Review, R12). Each macro has 78 inputs that
+need hold repair at FF (64 write data, 6 write address, 6 read address and the two enables), and
+each needs about five buffers to meet a 50 ps hold time plus the 10% macro derate (estimate, from
+the typical macro view). At about 0.06 um2 a buffer, a channel between two pin edges needs about 48
+um2 of hold buffers. The rows beside a macro are counted as 40% usable, as in the design review,
+because the macro's pin wiring crosses them. A 6 um channel less its halos gave 56 um2 of usable
+rows. An 8 um channel gives 7 um of rows beside 28 um of macro, or about 78 um2 usable. A group of
+three macros with its 8 um channels and halos is about 43 um wide, within the 48.75 um above each
+port.
+
+6.4 Pins
+--------
+
+Pins are placed by script in their edge's order. Units 0 to 3 run from north to south on the west
+edge, and units 4 to 7 from north to south on the east edge below the keep-out. The table gives the
+pins of each edge against the slots available at one pin on alternate tracks of its two layers.
+
+=====  =========================  ======  ======  ====  =====
+Edge   Pins                       Layers  Length  Pins  Slots
+=====  =========================  ======  ======  ====  =====
+South  L2 ports 0 to 3            M5, M7  195 um  776   3,554
+West   Units 0 to 3               M4, M6  122 um  852   2,223
+East   Units 4 to 7               M4, M6  97 um   852   1,767
+North  AHB-Lite, events, clocks,  M5, M7  170 um  135   3,098
+       resets and scan
+=====  =========================  ======  ======  ====  =====
+
+The east edge is the fullest at 48%, because the keep-out shortens it by 25 um.
+
+7 Power Grid and IR Drop
+========================
+
+M1 and M2 carry the cell rails, M5 and M6 carry the intermediate straps, and M8 and M9 form the mesh
+that the chip grid feeds. Signals use M1 to M7. The M4 supply stripes of the macros are strapped
+from M5 straps that run over each macro. The feed points are the connections of the chip grid on M9
+at its pitch, not all top straps, and the drop is judged as the block will see it in the chip.
+
+Static IR drop is at most 3% of the supply on each rail at the SS corner (0.63 V, 100 C), where the
+timing targets hold, which is 18.9 mV (Design Review, R6). Power is taken at the activity of the
+workload, with 1.5 mW added for each macro (estimate, from the abstract SRAM model). The twelve
+macros add 18 mW, or 28.6 mA on each rail. Leakage at SS and 100 C is several times its typical
+value, and the grid is judged at SS only. The grid is planned with about a third of the budget (6.3
+mV) in each of three parts: the M8 and M9 mesh from the feed points, the M5 and M6 straps with their
+vias, and the rails between straps. The drop in the block adds to the drop in the chip grid, as the
+Iller-MCB Integration Notes describe.
+
+8 Clock Plan
+============
+
+The core clock enters at the north edge near the centre. One tree balances the flip-flops and the
+macros together. The two clock pins of each macro (25 fF each, from the typical view) are driven by
+a dedicated clock buffer in the channel of the macro, and that buffer is a sink of the register tree
+from the start (Design Review, R11). A 25 fF pin on an ordinary leaf net of about 10 fF would give
+about 80 ps of slew against the 60 ps limit at TT. Added late, it would also shift the clocks of the
+flops beside the macros against the 55 ps hold requirement of the macros.
+
+Register banks with a common enable are gated through ``mcb_clock_gate``: the head entries and
+launch registers of each port, the unit pin registers of each egress port, the slot table of each
+barrier and the configuration registers. Each gate serves a bank, not a bit. The test enable of the
+gates is ``scan_en``, which opens them in mode ``shift``. Port registers sit at the edges and are
+held near the mean arrival of the tree, because the port budgets count from it.
+
+The fabric clock has a separate small tree in the north centre, for the AHB slave and the fabric
+halves of the FIFOs.
+
+9 Test
+======
+
+Full scan uses 16 chains. Chains 0 to 14 hold the flops of the core domain and chain 15 those of the
+fabric domain, and no chain crosses clocks. Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``.
+The RTL leaves ``scan_in`` unread and ties ``scan_out`` to 0, and the flow inserts scan. Scan flops
+are swapped in after the floorplan and stitched by location after the first global placement. The
+core chains are balanced in length, and the fabric chain is shorter, which costs nothing because the
+longest chain sets the shift time. No chain ends on the first stage of a synchronizer. The scan flop
+of the kit has only an inverted output. Data therefore inverts along a chain, and the shift
+simulation accounts for it. ``scan_en`` is distributed by a buffer tree.
+
+10 Protocol Models
+==================
+
+The barrier protocol and the arbitration pipeline are model-checked in Murphi at the smallest sizes
+at which requests collide. Each model steps one core cycle at a time through the registers of
+section 3.
+
+The barrier model follows one unit and its slot table, with the arm pin register, the completion
+register and the done pin register. It has two configured slots and one slot value out of range, arm
+counts up to 3 and flit counts up to 2, and every arm, flit, merge and error case of the Iller-MCB
+Interface Specification, section 7. A message that a slot state does not expect, or a completion
+without an arm, is an error. The model checks that the count of an armed slot equals the bytes that
+the unit still expects, that at most one completion of a slot is in flight and that each waiting
+unit can still be completed.
+
+The arbitration model follows two ingress ports and two units through the buffers, the reads in
+flight, the three-entry head queues, the round-robin grants, the launch registers, the unit pin
+registers and the credit pin registers. The two ports are cut differently to keep the run short. One
+has a buffer of four entries standing for 64, written directly by its sender. The other has a buffer
+of two entries and the full L2 link, with its pin register, the empty-mask drop and the owed
+credits. Unit 0 has a write queue of two entries and a depth field that can be written at any time,
+and unit 1 a queue of one entry. Flits carry no payload, and two marked flits of one port are
+followed to the units. The model checks that each marked flit reaches exactly the units of its mask
+and in order, that L2 and egress credits are conserved, that the head queue never holds more than
+three entries and reads, and that the pipeline can drain.
+
+Neither model covers the reset handshake of the clock-crossing FIFOs, which the bench covers in
+test=resets. The state counts, run times and findings are recorded with the runs.
+
+11 Sizing and Revisions
+=======================
+
+The sizing parameter is ``BARRIER_SLOTS``, the number of slots for each unit, with a range of 8 to
+32. It is chosen so that the base's placed cell count, with timing repair and the clock tree and
+without taps and fill, comes nearest 48,000. The first synthesis and placement gave the counts
+below, and the value is 24.
+
+=====  ==================  =====================================
+Slots  Synthesized cells   Placed cells, before the clock tree
+=====  ==================  =====================================
+8      27,587              not placed
+16     32,728              35,830
+24     37,739              41,345
+32     43,420              47,980
+=====  ==================  =====================================
+
+The clock tree and hold repair add to the placed count, and the run table records the count after
+them.
+
+The design description cannot override parameters, and the default in the RTL of the top module is
+the value used. The slot field in the header and on the arm pins is five bits wide at any slot
+count, and a slot at or above the configured count is an error.
+
+The final revision adds a monitor to each ingress port (0 to 3) and each egress port (4 to 11). A
+credit stall is a cycle in which a port holds data but has no credit to send it. Occupancy is the
+number of buffer entries in use for an ingress port and the number of credits outstanding for an
+egress port. Both are summed over a programmable window, latched at its end and read over AHB-Lite,
+and ``pm_event[p]`` pulses for one core cycle when the latched value of port p crosses its
+programmed threshold. Each monitor registers its taps before use, and the arbitration loop gains one
+flop load on each tapped net. The final keeps the outline and pins of the base, and its placement
+reaches about 46%.
+
+12 Sign-off Levels
+==================
+
+The block has one sign-off level for each revision, each with a configuration and locked limits of
+its own, as listed below. Both levels run in the modes ``func`` and ``shift``.
+
+=============  ========================================  ===============
+Level          Design                                    Planned cells
+=============  ========================================  ===============
+``mcb_base``   Base revision                             48,000
+``mcb_final``  Final revision, ``MCB_MONITORS`` defined  52,000
+=============  ========================================  ===============
+
+The configuration of the final compares its pins and outline with the routed layout of the base. Figures in
+this document marked as estimates rest on trial numbers or on the typical-only, abstract model of
+the macro. Measured figures are recorded in the project's run table as each stage is run.
