@@ -28,13 +28,15 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=barrier", "+test=errors", "+test=resets",
+                 "+test=ahb", "+test=credits", "+test=backlog", "+test=random +seed=1", "+test=random +seed=2",
+                 "+test=random +seed=3"]
   },
   "spec": "doc/spec.rst",
   "model": "model/mcb_model_pkg.sv",
   "macros": ["fakeregfile_64x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "placed_cells", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
