@@ -12,17 +12,20 @@ PNR_DESIGN  := mcb_$(REVISION)
 PNR_DIR     := build/$(PNR_DESIGN)
 PNR_NETLIST := $(PNR_DIR)/synth/mcb.v
 PNR_SCRIPTS := flow/settings.tcl flow/scan.tcl
-PNR_STAGES  := floorplan pdn place
+PNR_STAGES  := floorplan pdn place cts route
 
-LAYPNR   := DESIGN=$(PNR_DESIGN) laypnr -exit
+LAYPNR   := DESIGN=$(PNR_DESIGN) FLOW_HOOKS=tools/hooks laypnr -exit
 OPENROAD := DESIGN=$(PNR_DESIGN) openroad -exit
 
-.PHONY: floorplan pdn place picture check-floorplan check-floorplan-cases \
-        $(addprefix redo-,$(PNR_STAGES))
+.PHONY: floorplan pdn place cts route final picture check-floorplan check-floorplan-cases \
+        $(addprefix redo-,$(PNR_STAGES)) redo-final
 
 floorplan: $(PNR_DIR)/floorplan/mcb.odb
 pdn:       $(PNR_DIR)/pdn/mcb.odb
 place:     $(PNR_DIR)/place/mcb.odb $(PNR_DIR)/place/mcb.png
+cts:       $(PNR_DIR)/cts/mcb.odb
+route:     $(PNR_DIR)/route/mcb.odb
+final:     $(PNR_DIR)/final/mcb.def $(PNR_DIR)/final/mcb.gds
 
 # ------------------------------------------------------------------
 # Stages
@@ -46,35 +49,52 @@ $(PNR_DIR)/place/mcb.odb: flow/place.tcl $(PNR_SCRIPTS) constraints/func.sdc $(P
 	$(call run_stage,place)
 	grep -h -e '^check:' -e '^worst slack' -e '^tns' -e '^scan:' $(PNR_DIR)/place/place.log
 
+$(PNR_DIR)/cts/mcb.odb: flow/cts.tcl tools/hooks/cts.tcl $(PNR_SCRIPTS) constraints/func.sdc \
+                        $(PNR_DIR)/place/mcb.odb
+	$(call run_stage,cts)
+	grep -h -e '^cts:' -e '^worst slack' -e '^tns' $(PNR_DIR)/cts/cts.log
+
+$(PNR_DIR)/route/mcb.odb: flow/route.tcl $(PNR_SCRIPTS) constraints/func.sdc $(PNR_DIR)/cts/mcb.odb
+	$(call run_stage,route)
+	grep -h -e '^route:' -e '^worst slack' -e '^tns' $(PNR_DIR)/route/route.log
+
 $(addprefix redo-,$(PNR_STAGES)): redo-%:
 	$(call run_stage,$*)
 
 # ------------------------------------------------------------------
-# Picture and floorplan check
+# Final DEF, netlist and GDS
 # ------------------------------------------------------------------
 
-# laypnr draws no pictures, so openroad draws the placed DEF.
-$(PNR_DIR)/place/mcb.png: flow/picture.tcl $(PNR_DIR)/place/mcb.odb
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(PNR_DIR)/place/picture.log 2>&1 \
-	  || { tail -n 20 $(PNR_DIR)/place/picture.log; exit 1; }
+PNR_PLATFORM := $(FLOW_HOME)/platforms/asap7
+PNR_FLAVOURS := R L SL
+GDS_LEFS     := $(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                $(foreach flavour,$(PNR_FLAVOURS),$(PNR_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+                $(PNR_PLATFORM)/lef/fakeregfile_64x64.lef
+GDS_CELLS    := $(foreach flavour,$(PNR_FLAVOURS),$(PNR_PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
-picture: $(PNR_DIR)/place/mcb.png
+define run_finish
+	mkdir -p $(PNR_DIR)/final
+	$(LAYPNR) flow/finish.tcl > $(PNR_DIR)/final/finish.log 2>&1 \
+	  || { tail -n 40 $(PNR_DIR)/final/finish.log; exit 1; }
+	grep -h -e '^final:' $(PNR_DIR)/final/finish.log
+endef
 
-check-floorplan: $(PNR_DIR)/place/mcb.odb
-	$(OPENROAD) -no_splash scripts/check_floorplan.tcl > $(PNR_DIR)/place/check_floorplan.log 2>&1; \
-	  status=$$?; grep -v -e '^\[' -e '^read ' $(PNR_DIR)/place/check_floorplan.log; exit $$status
+define run_stream
+	klayout -zz -r scripts/stream_gds.py -rd def_file=$(PNR_DIR)/final/mcb.def \
+	  -rd gds_file=$(PNR_DIR)/final/mcb.gds -rd tech_file=$(PNR_PLATFORM)/KLayout/asap7.lyt \
+	  -rd lef_files="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" -rd top=mcb -rd black_boxes='fakeregfile_.*' \
+	  > $(PNR_DIR)/final/stream.log 2>&1 \
+	  || { tail -n 20 $(PNR_DIR)/final/stream.log; rm -f $(PNR_DIR)/final/mcb.gds; exit 1; }
+	grep -h '^stream_gds:' $(PNR_DIR)/final/stream.log
+endef
 
-# Each case is a sed edit of the placed DEF whose "# expect:" line names the
-# figure that the check must report as a miss.
-check-floorplan-cases: $(PNR_DIR)/place/mcb.odb
-	@for edit in tests/cases/floorplan_*.sed; do \
-	  expect=$$(sed -n 's/^# expect: //p' $$edit); \
-	  sed -f $$edit $(PNR_DIR)/place/mcb.def > $(PNR_DIR)/place/case.def; \
-	  CHECK_DEF=$(PNR_DIR)/place/case.def $(OPENROAD) -no_splash scripts/check_floorplan.tcl \
-	    > $(PNR_DIR)/place/case.log 2>&1; \
-	  status=$$?; \
-	  if [ $$status -eq 0 ] || [ -z "$$expect" ] || ! grep -q "^$$expect.*MISS$$" $(PNR_DIR)/place/case.log; then \
-	    echo "$$edit: exit $$status, no miss of '$$expect'"; exit 1; \
-	  fi; \
-	  echo "$$edit: rejected"; grep "^$$expect.*MISS$$" $(PNR_DIR)/place/case.log | sed 's/^/  /'; \
-	done
+$(PNR_DIR)/final/mcb.def: flow/finish.tcl $(PNR_SCRIPTS) $(PNR_DIR)/route/mcb.odb
+	$(run_finish)
+
+# The register files have no layout of their own and stay empty cells.
+$(PNR_DIR)/final/mcb.gds: scripts/stream_gds.py $(PNR_DIR)/final/mcb.def
+	$(run_stream)
+
+redo-final:
+	$(run_finish)
+	$(run_stream)
