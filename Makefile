@@ -36,6 +36,10 @@ docs:
 signoff-function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/$(LEVEL).function
 
+signoff: final check-floorplan check-xprop
+	$(MAKE) check-vt check-scan CHECKS_STAGE=final
+	signoff run $(CONFIG)
+
 early: $(PNR_DIR)/place/mcb.def
 	signoff run $(CONFIG) --early $(PNR_DIR)/place/mcb.def
 

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# picture.tcl : layout picture of the placed design
+# picture.tcl : layout picture of a saved stage
 # ------------------------------------------------------------------
 
 source flow/settings.tcl
@@ -9,7 +9,9 @@ foreach lef $cell_lefs {
     read_lef $lef
 }
 read_lef $macro_lef
-read_def $build_dir/place/mcb.def
+set stage [setting_from_env PICTURE_STAGE place]
+set picture [setting_from_env PICTURE $build_dir/$stage/mcb.png]
+read_def $build_dir/$stage/mcb.def
 
 # The supply mesh covers the cells, so it is left out of the picture only.
 set block [ord::get_db_block]
@@ -25,4 +27,4 @@ foreach name [list $power_net $ground_net] {
     }
 }
 
-save_image -resolution 0.2 $build_dir/place/mcb.png
+save_image -resolution 0.2 $picture

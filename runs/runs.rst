@@ -1,0 +1,31 @@
+=========
+Run Table
+=========
+
+Each run below decided something about the base revision. Figures are at the SS corner with the
+functional constraints unless a column says otherwise, slack in ps, area in um2 of standard cells
+and macros, and cells without taps and fill. A dash marks a figure that the run did not produce.
+Runs S1 to S4 and P1 to P3 ran before the commits that hold their scripts were made, on the same
+scripts; R1 ran on commit 1ec3505.
+
+=====  ===================  =========  =====  =====  ======  ========  =====  =======  ======  ============================
+Run    Stage reached        Slots      WNS    TNS    Hold    Overflow  DRC    Area     Cells   Record
+=====  ===================  =========  =====  =====  ======  ========  =====  =======  ======  ============================
+S1     synthesis            8          --     --     --      --        --     7,078    27,587  `sizing <sizing.rst>`_
+S2     synthesis            16         +4     0      --      --        --     7,915    32,728  `sizing <sizing.rst>`_
+S3     synthesis            24         --     --     --      --        --     8,751    37,739  `sizing <sizing.rst>`_
+S4     synthesis            32         --     --     --      --        --     9,587    43,420  `sizing <sizing.rst>`_
+P1     placement            16         +88    0      -9.8    --        --     8,914    35,830  `sizing <sizing.rst>`_
+P2     placement            24         +84    0      -9.8    0         --     9,890    41,345  `sizing <sizing.rst>`_
+P3     placement            32         --     --     --      --        --     10,914   47,980  `sizing <sizing.rst>`_
+R1     sign-off, routed     24         +70    0      +5.7    0         995    10,639   50,711  `first sign-off <r1.rst>`_
+=====  ===================  =========  =====  =====  ======  ========  =====  =======  ======  ============================
+
+Notes on the columns:
+
+- S2's slack is the synthesis estimate of the layout. P1 to P3 are placed with ideal clocks, and
+  their hold figure is before hold repair. R1's figures are sign-off's, on extracted parasitics, with
+  hold at the FF corner.
+- P2's overflow comes from a global route of the placed layout outside the flow, which left no edge
+  over its real capacity.
+- R1's DRC count is sign-off's, in two rules of the power grid's vias and straps.
