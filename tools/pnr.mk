@@ -98,3 +98,33 @@ $(PNR_DIR)/final/mcb.gds: scripts/stream_gds.py $(PNR_DIR)/final/mcb.def
 redo-final:
 	$(run_finish)
 	$(run_stream)
+
+# ------------------------------------------------------------------
+# Picture and floorplan check
+# ------------------------------------------------------------------
+
+# laypnr draws no pictures, so openroad draws the placed DEF.
+$(PNR_DIR)/place/mcb.png: flow/picture.tcl $(PNR_DIR)/place/mcb.odb
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(PNR_DIR)/place/picture.log 2>&1 \
+	  || { tail -n 20 $(PNR_DIR)/place/picture.log; exit 1; }
+
+picture: $(PNR_DIR)/place/mcb.png
+
+check-floorplan: $(PNR_DIR)/place/mcb.odb
+	$(OPENROAD) -no_splash scripts/check_floorplan.tcl > $(PNR_DIR)/place/check_floorplan.log 2>&1; \
+	  status=$$?; grep -v -e '^\[' -e '^read ' $(PNR_DIR)/place/check_floorplan.log; exit $$status
+
+# Each case is a sed edit of the placed DEF whose "# expect:" line names the
+# figure that the check must report as a miss.
+check-floorplan-cases: $(PNR_DIR)/place/mcb.odb
+	@for edit in tests/cases/floorplan_*.sed; do \
+	  expect=$$(sed -n 's/^# expect: //p' $$edit); \
+	  sed -f $$edit $(PNR_DIR)/place/mcb.def > $(PNR_DIR)/place/case.def; \
+	  CHECK_DEF=$(PNR_DIR)/place/case.def $(OPENROAD) -no_splash scripts/check_floorplan.tcl \
+	    > $(PNR_DIR)/place/case.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] || [ -z "$$expect" ] || ! grep -q "^$$expect.*MISS$$" $(PNR_DIR)/place/case.log; then \
+	    echo "$$edit: exit $$status, no miss of '$$expect'"; exit 1; \
+	  fi; \
+	  echo "$$edit: rejected"; grep "^$$expect.*MISS$$" $(PNR_DIR)/place/case.log | sed 's/^/  /'; \
+	done
