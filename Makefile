@@ -11,6 +11,17 @@ CONFIG   := signoff/$(LEVEL).toml
 
 all: place
 
+# A stage depends on the content of its sources, not on their dates, so a
+# fresh checkout over a kept build folder redoes only what has changed.
+stamped = $(addprefix build/stamps/,$(addsuffix .sha,$(1)))
+
+build/stamps/%.sha: FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $* | cmp -s - $@ || sha256sum $* > $@
+
+.PHONY: FORCE
+FORCE:
+
 include $(sort $(wildcard tools/*.mk))
 
 # ------------------------------------------------------------------
@@ -47,7 +58,22 @@ early: $(PNR_DIR)/place/mcb.def
 # Continuous integration
 # ------------------------------------------------------------------
 
-ci: docs signoff-function place check-floorplan check-floorplan-cases check-xprop check-vt check-scan check-cases eqcheck-place early
+CI_STEPS := docs signoff-function place check-floorplan check-floorplan-cases check-xprop check-vt \
+            check-scan check-cases eqcheck-place early
+
+# Every step runs, also after a failure, and the last line counts them.
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); echo "=== $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 clean:
 	rm -rf build/$(LEVEL) build/signoff
