@@ -39,22 +39,22 @@ define run_stage
 	grep -h -e 'LPN-0001' $(PNR_DIR)/$(1)/$(1).log | sed 's/^/  /'
 endef
 
-$(PNR_DIR)/floorplan/mcb.odb: flow/floorplan.tcl $(PNR_SCRIPTS) $(PNR_NETLIST)
+$(PNR_DIR)/floorplan/mcb.odb: $(call stamped,flow/floorplan.tcl $(PNR_SCRIPTS)) $(PNR_NETLIST)
 	$(call run_stage,floorplan)
 
-$(PNR_DIR)/pdn/mcb.odb: flow/pdn.tcl $(PNR_SCRIPTS) $(PNR_DIR)/floorplan/mcb.odb
+$(PNR_DIR)/pdn/mcb.odb: $(call stamped,flow/pdn.tcl $(PNR_SCRIPTS)) $(PNR_DIR)/floorplan/mcb.odb
 	$(call run_stage,pdn)
 
-$(PNR_DIR)/place/mcb.odb: flow/place.tcl $(PNR_SCRIPTS) constraints/func.sdc $(PNR_DIR)/pdn/mcb.odb
+$(PNR_DIR)/place/mcb.odb: $(call stamped,flow/place.tcl $(PNR_SCRIPTS) constraints/func.sdc) $(PNR_DIR)/pdn/mcb.odb
 	$(call run_stage,place)
 	grep -h -e '^check:' -e '^worst slack' -e '^tns' -e '^scan:' $(PNR_DIR)/place/place.log
 
-$(PNR_DIR)/cts/mcb.odb: flow/cts.tcl tools/hooks/cts.tcl $(PNR_SCRIPTS) constraints/func.sdc \
+$(PNR_DIR)/cts/mcb.odb: $(call stamped,flow/cts.tcl tools/hooks/cts.tcl $(PNR_SCRIPTS) constraints/func.sdc) \
                         $(PNR_DIR)/place/mcb.odb
 	$(call run_stage,cts)
 	grep -h -e '^cts:' -e '^worst slack' -e '^tns' $(PNR_DIR)/cts/cts.log
 
-$(PNR_DIR)/route/mcb.odb: flow/route.tcl $(PNR_SCRIPTS) constraints/func.sdc $(PNR_DIR)/cts/mcb.odb
+$(PNR_DIR)/route/mcb.odb: $(call stamped,flow/route.tcl $(PNR_SCRIPTS) constraints/func.sdc) $(PNR_DIR)/cts/mcb.odb
 	$(call run_stage,route)
 	grep -h -e '^route:' -e '^worst slack' -e '^tns' $(PNR_DIR)/route/route.log
 
@@ -88,11 +88,11 @@ define run_stream
 	grep -h '^stream_gds:' $(PNR_DIR)/final/stream.log
 endef
 
-$(PNR_DIR)/final/mcb.def: flow/finish.tcl $(PNR_SCRIPTS) $(PNR_DIR)/route/mcb.odb
+$(PNR_DIR)/final/mcb.def: $(call stamped,flow/finish.tcl $(PNR_SCRIPTS)) $(PNR_DIR)/route/mcb.odb
 	$(run_finish)
 
 # The register files have no layout of their own and stay empty cells.
-$(PNR_DIR)/final/mcb.gds: scripts/stream_gds.py $(PNR_DIR)/final/mcb.def
+$(PNR_DIR)/final/mcb.gds: $(call stamped,scripts/stream_gds.py) $(PNR_DIR)/final/mcb.def
 	$(run_stream)
 
 redo-final:
@@ -104,7 +104,7 @@ redo-final:
 # ------------------------------------------------------------------
 
 # laypnr draws no pictures, so openroad draws the placed DEF.
-$(PNR_DIR)/place/mcb.png: flow/picture.tcl $(PNR_DIR)/place/mcb.odb
+$(PNR_DIR)/place/mcb.png: $(call stamped,flow/picture.tcl) $(PNR_DIR)/place/mcb.odb
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(PNR_DIR)/place/picture.log 2>&1 \
 	  || { tail -n 20 $(PNR_DIR)/place/picture.log; exit 1; }
 

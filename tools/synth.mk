@@ -22,7 +22,7 @@ PLACE_NETLIST := build/mcb_$(REVISION)/place/mcb.v
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): tools/synth.tcl constraints/func.sdc $(SYNTH_DESIGN) $(SYNTH_RTL)
+$(SYNTH_NETLIST): $(call stamped,tools/synth.tcl constraints/func.sdc $(SYNTH_DESIGN) $(SYNTH_RTL))
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	gatesyn tools/synth.tcl -revision $(REVISION) -threads $(SYNTH_THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
