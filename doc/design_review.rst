@@ -8,8 +8,9 @@ Iller-MCB Design Review
 The architecture of the Iller-MCB Block Specification was reviewed against the requirements before
 design work began. Each finding is a fault shown by a case worked through the first version of the
 architecture, and the specification carries every fix. Later changes to the architecture are
-reviewed in the same way and added here. The findings are listed below with the most severe first,
-each with the bench run or sign-off check that shows the fix.
+reviewed in the same way and added here. The findings are listed below with the most severe first.
+Each names the runs that show the fix, which are testbench runs (test=...), checks of the sign-off
+command, the project's own checks and the protocol models (``make model``).
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +37,8 @@ each with the bench run or sign-off check that shows the fix.
      - high
      - A read is issued only while the entries held plus the reads in flight number fewer than
        three.
-     - test=backlog, test=random, arbitration model
+     - test=backlog, test=random, ``make model`` (arbitration model, which caught the fault when
+       planted)
    * - R3
      - First transfer after a reset lost in a reset synchronizer. ``hresetn`` released at an
        ``hclk`` edge reaches the slave two edges later, so the first NONSEQ is dropped and ended with
@@ -55,7 +57,7 @@ each with the bench run or sign-off check that shows the fix.
        simulation shows X on ``cu_<j>_valid``.
      - high
      - Every clock-gate enable includes its domain's reset.
-     - test=resets, the project's four-state simulation after reset, sign-off gatesim
+     - test=resets, tests/xprop_tb.sv (four-state run after reset), sign-off gatesim
    * - R5
      - Short resets leave the two halves of a clock-crossing FIFO out of step. A one-cycle core reset
        falls between ``hclk`` edges 64% of the time, so only the core halves are reset. The request
@@ -65,14 +67,16 @@ each with the bench run or sign-off check that shows the fix.
      - Each FIFO half passes its reset to the other by request and acknowledge, and neither half
        leaves reset until both have been reset. The slave answers ERROR until the handshake ends.
      - test=resets, with one-cycle resets of each domain in mid-traffic and AHB-Lite accesses
-       before, during and right after them
+       before, during and right after them, and sign-off crossings. The handshake has random
+       simulation only, and its model check was not done.
    * - R6
      - Static IR drop judged at the typical corner although the targets hold at SS. 3% of 0.63 V is
        18.9 mV against 21 mV at 0.7 V, each macro draws 11% more current, and leakage at SS and 100 C
        is 7 to 10 times higher. A grid that passes at TT with under 20% margin fails at SS.
      - high
      - IR drop and power are judged at SS, and the locked limits set the power corner to SS.
-     - Sign-off ir at SS, fed at the chip grid's pitch
+     - Sign-off ir at SS, fed at the chip grid's pitch. Run R1 failed it with 6.45% on VDD and
+       9.01% on VSS against 3%, which is open.
    * - R7
      - Latency counted from the capture edge. A flit driven on the L2 pins in cycle t reached the
        unit pins in cycle t+7 in the first pipeline, so one spare cycle remained, and the reserve and
@@ -81,22 +85,23 @@ each with the bench run or sign-off check that shows the fix.
      - Latency counts from the cycle in which the flit is driven to the cycle in which it is
        visible. The crossbar writes the unit pin register directly, which gives 6 cycles with one
        reserve stage and one cycle of margin.
-     - test=latency, figure uncontended_latency_cycles
+     - test=latency (figure uncontended_latency_cycles), sign-off goals (6 cycles in run R1)
    * - R8
      - Egress credit loop longer than small unit queues. Over a round trip of 7 cycles a unit of
        depth 4 runs at 4/7 of a flit per cycle, and with all ports sending to all units the block
        delivers 4.6 flits per cycle instead of 8.
      - medium
      - The unit queue depth is a configuration field with reset value 8 and range 1 to 15, and the
-       interface states the depth that full rate needs.
-     - test=workload at depth 8, test=credits at a small depth
+       interface states the depth that full rate needs. The round trip is corrected in R14.
+     - test=workload at depth 8, test=credits at depths 1 to 15, sign-off goals (8 and 4 flits per
+       cycle in run R1)
    * - R9
      - An arm and a count-down of one slot at one edge lose one of the two writes, and the unit never
        gets its completion. An arm of zero bytes never completes.
      - medium
      - The two are merged, so the slot is armed with the arm's bytes less the flit's. An arm of zero
        bytes is an error and completes nothing.
-     - test=barrier, barrier model
+     - test=barrier, ``make model`` (barrier model, which caught the fault when planted)
    * - R10
      - A credit pulse beyond a unit's depth cannot be detected with receiver-initialized credits. A
        ninth pulse to a depth-8 unit lets the block overrun the unit's queue, and a counter that
@@ -112,19 +117,65 @@ each with the bench run or sign-off check that shows the fix.
      - medium
      - The two clock pins of each macro get a clock buffer of their own in the macro's channel, a
        sink of the tree from the start.
-     - Sign-off clocks (clock-pin slew at TT) and slack (hold at FF)
+     - Sign-off clocks (clock-pin slew at TT) and slack (hold at FF). Run R1 passed both, with a
+       slew of 23.3 ps at TT and hold slack of +5.7 ps at FF.
    * - R12
      - Macro channels of 6 um cannot hold the hold buffers. Each macro input needs about five
        buffers for 50 ps of hold plus the 10% derate at FF, and a channel between two pin edges
        needs about 48 um2 of buffers in 56 um2 of usable rows.
      - medium
      - Channels of at least 8 um with a 0.5 um halo.
-     - scripts/check_floorplan (channel widths and use), global-route overflow in the run table,
-       sign-off slack (hold at FF)
+     - scripts/check_floorplan.tcl (channel width and halo), sign-off routing and slack (hold at
+       FF). Run R1 met hold at FF with +5.7 ps of slack and had no global-route overflow.
    * - R13
      - The specification's utilization counts the core less the keep-out, while sign-off's counts
        the whole core and the taps, so 42% in the one reads about 41.7% in the other.
      - low
      - None needed. The keep-out holds no cells, so the specification's utilization leaves it out.
        The floorplan check measures it and sign-off's figure is recorded beside it.
-     - scripts/check_floorplan in CI, both figures in the run table
+     - scripts/check_floorplan.tcl, sign-off placement. Run P2 gave 42.4% by the specification's
+       count, and run R1 gave 45.0% by sign-off's on the routed layout.
+
+2 Findings of the Protocol Models
+=================================
+
+The protocol models of the Iller-MCB Block Specification, section 10, and the RTL found the cases
+below after the review. Each changed the specification and not the hardware.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 27 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R14
+     - Credit round trip stated as 7 cycles with a depth of 8 for full rate. The RTL and the
+       arbitration model give u + 4 cycles for a unit that drives its credit u cycles after it sees
+       the flit, so a unit that returns each credit one cycle after taking the flit has a round trip
+       of 5. The figure of 7 assumes u = 3, and a depth of 4 gives 4/5 of a flit per cycle at u = 1,
+       not 4/7.
+     - low
+     - The specification states u + 4. The reset depth of 8 is kept, which gives full rate for u up
+       to 4.
+     - test=credits, rates at depths 1 to 15 against D / (u + 4) for u of 1 and 3
+   * - R15
+     - Early re-arm of a barrier slot. The count reaches 0 at the end of the cycle of the last flit,
+       and the completion is visible two cycles later. An arm driven in the cycle of the last flit
+       or in the next cycle finds the slot idle and is taken without ARM_BUSY, and the unit can
+       take the old completion for the new arm.
+     - medium
+     - Specified, not detected. A unit must wait for ``cu_<j>_done_valid`` of a slot before it
+       arms the slot again.
+     - test=barrier (re-arm in the cycle of the last flit). The barrier model found the case but
+       does not drive it, and the re-arm in the cycle after the last flit has no directed bench
+       case, which is open.
+   * - R16
+     - No priority between the errors of one request. A zero-byte arm of an armed or out-of-range
+       slot met two conditions, and the barrier model failed on it.
+     - low
+     - One error for each request, in the order SLOT_RANGE, ARM_ZERO, ARM_BUSY for an arm and
+       SLOT_RANGE, NOT_ARMED, UNDERFLOW for a flit.
+     - test=barrier (case added after run R1, no sign-off result yet), ``make model``

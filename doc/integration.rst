@@ -105,9 +105,9 @@ The M8 and M9 mesh of the block is fed by the chip grid at its connections on M9
 the chip grid. The static IR drop of the block is at most 3% of the supply on each rail at the SS
 corner, which is 18.9 mV at 0.63 V, counted from those connections. The drop in the chip grid up to
 the connections adds to it. The budget for a cell inside the block is therefore the share of the
-chip grid plus 18.9 mV. Each of the twelve macros is counted at 1.5 mW, an estimate from the
-abstract SRAM model, and the drop in the block is an estimate until a characterized macro view is
-available. The power of the block at its workload is given in its sign-off report.
+chip grid plus 18.9 mV. Each of the twelve macros is counted with the power of its Liberty view
+plus 1.5 mW, an estimate from the abstract SRAM model, and the drop in the block is an estimate until
+a characterized macro view is available. The power of the block at its workload is given in its sign-off report.
 
 8 Hand-off Views
 ================

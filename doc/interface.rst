@@ -239,7 +239,8 @@ Each flit delivered to the unit counts down the slot in its header by its byte c
 the cycle in which it is visible on the unit pins. When the count reaches 0 the slot is disarmed and
 ``cu_<j>_done_valid`` is set for one cycle with the slot in ``cu_<j>_done_slot``. A flit visible in
 cycle v that completes its slot gives a completion visible in cycle v+2. The limit is 4. A unit has
-at most one completion per cycle. The unit re-arms a slot after it has seen the completion.
+at most one completion per cycle. A unit arms a slot again only after it has seen the completion of
+the slot (section 7.3).
 
 7.2 Outcomes
 ------------
@@ -268,9 +269,33 @@ Slot armed                         ARM_BUSY, arm dropped, the slot keeps countin
 Otherwise                          Slot armed with the byte count
 =================================  ==============================================
 
-Only the error of the matching row is raised. An arm and a flit that meet at one edge are covered in
-section 12. A slot at or above a lowered SLOT_COUNT keeps its state and resumes counting when the
-count is raised again.
+The rows of both tables are in priority order, and an arm or a flit raises at most one error, that
+of its first matching row. A zero-byte arm of an armed slot therefore raises ARM_ZERO alone, and the
+slot keeps counting. An arm and a flit that meet at one edge are two requests and can raise one
+error each (section 12). A slot at or above a lowered SLOT_COUNT keeps its state and resumes counting
+when the count is raised again.
+
+7.3 Rules for Compute Units
+---------------------------
+
+A compute unit must keep to the rules below.
+
+===========================================  ===================================================
+Rule                                         Reason
+===========================================  ===================================================
+Drive the arm of a slot no later than the    A flit visible in the cycle of the arm is counted
+cycle before its first flit is visible on    before the arm is applied and raises NOT_ARMED
+the unit pins
+Drive a new arm of a slot only after         The count reaches 0 at the end of the cycle of the
+``cu_<j>_done_valid`` has been seen for it   last flit, two cycles before the completion is
+                                             visible. An arm driven in the cycle of the last
+                                             flit or in the next cycle is taken as a new arm
+                                             without ARM_BUSY, and the completion that follows
+                                             belongs to the earlier arm
+Return one credit for each flit taken        An extra pulse is detected (CREDIT_OVER) only
+                                             while no flit is outstanding, and otherwise lets
+                                             the block overrun the unit's queue
+===========================================  ===================================================
 
 8 AHB-Lite Access
 =================
@@ -402,7 +427,18 @@ Bit  Class        Event                                  Flit or request        
 ===  ===========  =====================================  ========================  =======
 
 A SLOT_RANGE source pulses for an arm (sources 0 to 7, one for each unit) and for a flit (sources 8
-to 15). An error is in ERR_STATUS and in its counter no later than the cycle given below.
+to 15). A request that meets several conditions raises only the first class in the order below.
+PARITY_IN and PARITY_BUF are checked apart from this order (section 5.1).
+
+=================================  ===================================
+Request                            Classes, highest priority first
+=================================  ===================================
+L2 flit at admission               EMPTY_MASK, NO_CREDIT
+Arm                                SLOT_RANGE, ARM_ZERO, ARM_BUSY
+Flit visible on the unit pins      SLOT_RANGE, NOT_ARMED, UNDERFLOW
+=================================  ===================================
+
+An error is in ERR_STATUS and in its counter no later than the cycle given below.
 
 =======================================  =====================================================
 Class                                    In ERR_STATUS and ERR_COUNT_k by
@@ -508,7 +544,14 @@ Arm and flit as above, slot at or above SLOT_COUNT    SLOT_RANGE twice (arm and 
 Arm driven in cycle n and flit visible in cycle n+1   Both applied
 for different slots
 Arm driven in cycle n for a slot that a flit          Completion as usual, and the slot is armed again
-visible in cycle n completes                          at the end of cycle n+1
+visible in cycle n completes                          at the end of cycle n+1 without ARM_BUSY. The
+                                                      completion belongs to the earlier arm
+                                                      (section 7.3)
+Arm driven in cycle n+1 for a slot that a flit        Completion as usual, and the slot is armed again
+visible in cycle n completes                          at the end of cycle n+2 without ARM_BUSY. The
+                                                      completion belongs to the earlier arm
+Flit visible in cycle n+1 or n+2 for a slot that a    NOT_ARMED, whatever its byte count, unless an arm
+flit visible in cycle n completes                     is applied at the same edge
 Two or more ingress ports with heads for one unit     One is granted by round-robin (section 6.1),
 in one cycle                                          the others wait. Order between ports is free
 One head for several units in one cycle               Each unit grants independently, and the copies

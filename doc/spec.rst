@@ -201,8 +201,8 @@ Setup and uncertainty                                   60
 Total, against 909                                      810
 ======================================================  ===========
 
-The first synthesis found this loop among the longest paths of the block, with little slack. The
-loop must not gain logic, and each doubling of ``BARRIER_SLOTS`` adds a level to the select.
+Synthesis at 16 slots (run S2) found this loop among the longest paths of the block, with little
+slack. The loop must not gain logic, and each doubling of ``BARRIER_SLOTS`` adds a level to the select.
 
 3.5 Latency
 -----------
@@ -252,13 +252,12 @@ c+4+u       Credit available to the arbiter, next grant at the end of the cycle
 
 The round trip is therefore ``u + 4`` cycles. At full rate the credits of the last ``u + 3`` grants
 are outstanding when the next grant is made. A depth of at least ``u + 4`` is needed, and a depth
-``D`` below it gives ``D / (u + 4)`` flits per cycle. A compute unit that registers its pins as this
-block does captures the flit at the end of cycle c+2, writes it into its queue at the next edge,
-frees the entry one cycle later and drives the credit from its output register. For such a unit
-``u`` is 3 and the round trip is seven cycles. The queue depth resets to 8, which gives full rate
-over that round trip and still covers a round trip of eight cycles, should the reserved crossbar
-retiming stage be added. A depth of 4 gives 4/7 of a flit per cycle with such a unit (Design Review,
-R8).
+``D`` below it gives ``D / (u + 4)`` flits per cycle. A unit that returns each credit one cycle after
+it takes the flit has ``u`` of 1 and a round trip of five cycles, and a depth of 4 gives it 4/5 of a
+flit per cycle. The earlier figure of seven cycles assumed a unit that registers its pins, writes
+its queue and frees the entry a cycle later, for which ``u`` is 3. The queue depth resets to 8,
+which gives full rate for ``u`` up to 4 and still covers a unit with ``u`` of 3 should the reserved
+crossbar retiming stage be added (Design Review, R8 and R14).
 
 The L2 credit loop has 64 credits against an uncontended round trip of about eight cycles and does
 not limit the admitted rate.
@@ -454,6 +453,11 @@ mV) in each of three parts: the M8 and M9 mesh from the feed points, the M5 and 
 vias, and the rails between straps. The drop in the block adds to the drop in the chip grid, as the
 Iller-MCB Integration Notes describe.
 
+Sign-off run R1 measured 113.6 mW at the workload, of which the macros drew 90.7 mW. The macro's
+Liberty view charges 1.345 pJ on each of its two clock pins at every edge, and the 1.5 mW for each
+macro is added on top of it. The drop peaked at the macros of the south band with 6.45% on VDD and
+9.01% on VSS, so the grid does not yet meet its limit (Design Review, R6).
+
 8 Clock Plan
 ============
 
@@ -490,49 +494,186 @@ simulation accounts for it. ``scan_en`` is distributed by a buffer tree.
 
 The barrier protocol and the arbitration pipeline are model-checked in Murphi at the smallest sizes
 at which requests collide. Each model steps one core cycle at a time through the registers of
-section 3.
+section 3, and every register takes its next value from the state at the start of the cycle.
+``make model`` runs both models on 4 threads with a limit of five minutes each. An error, a cover
+that is not hit, a run past the limit or a missing checker fails the target.
+
+The sizes and results of one run of ``make model`` on a fully loaded machine are listed below. Both
+models pass.
+
+=========  =========================================  =========  ===========  =========  ======
+Model      Size                                       States     Rules fired  Run time   Covers
+=========  =========================================  =========  ===========  =========  ======
+Barrier    2 slots and 1 slot value out of range,     382        45,904       under 1 s  14
+           arms of 0 to 3 bytes, flits of 0 to 2
+           bytes
+Arbiter    2 ports, 2 units, head queues of 3,        1,595,211  7,871,857    33 s       11
+           buffers of 4 and 1 entries, unit queues
+           of 2 and 1 entries
+=========  =========================================  =========  ===========  =========  ======
+
+10.1 Barrier Model
+------------------
 
 The barrier model follows one unit and its slot table, with the arm pin register, the completion
-register and the done pin register. It has two configured slots and one slot value out of range, arm
-counts up to 3 and flit counts up to 2, and every arm, flit, merge and error case of the Iller-MCB
-Interface Specification, section 7. A message that a slot state does not expect, or a completion
-without an arm, is an error. The model checks that the count of an armed slot equals the bytes that
-the unit still expects, that at most one completion of a slot is in flight and that each waiting
-unit can still be completed.
+register and the done pin register. In each cycle the unit may drive an arm of any slot and count,
+and a flit of any slot and count may be visible on the unit pins. The slot table handles each pair
+of slot state and request explicitly, and any other pair is an error. Beside the hardware the model
+keeps the unit's view of each slot, idle or waiting with the bytes still expected. It checks the
+properties below.
+
+- A completion comes only for a slot on which the unit waits, exactly once, and only after every
+  armed byte has been delivered.
+- The remaining count of a counting slot equals the bytes that the unit still expects and never
+  falls below zero.
+- Every waiting unit has its arm in the pin register, a counting slot or its completion in flight.
+- Each error pulse equals the error that the unit's view predicts at the edge that applies the
+  request.
+- A state with all slots idle can be reached from every state, so every waiting unit can still be
+  completed.
+
+The model leaves out the 20-bit counts and flits of up to 16 bytes, which are scaled to 3 and 2
+bytes, the 32 slot values, changes of SLOT_COUNT, resets, the error status and counters, and the
+path before the unit pins. Its stimulus does not drive the early re-arm of finding B1, which the
+unit's view would predict as ARM_BUSY.
+
+10.2 Arbitration Model
+----------------------
 
 The arbitration model follows two ingress ports and two units through the buffers, the reads in
-flight, the three-entry head queues, the round-robin grants, the launch registers, the unit pin
-registers and the credit pin registers. The two ports are cut differently to keep the run short. One
-has a buffer of four entries standing for 64, written directly by its sender. The other has a buffer
-of two entries and the full L2 link, with its pin register, the empty-mask drop and the owed
-credits. Unit 0 has a write queue of two entries and a depth field that can be written at any time,
-and unit 1 a queue of one entry. Flits carry no payload, and two marked flits of one port are
-followed to the units. The model checks that each marked flit reaches exactly the units of its mask
-and in order, that L2 and egress credits are conserved, that the head queue never holds more than
-three entries and reads, and that the pipeline can drain.
+flight, the three-entry head queues, the remaining masks, the round-robin arbiters, the grant and
+select registers, the launch registers, the crossbar, the unit pin registers, the unit write queues
+and the credit pin registers. The egress credit counters work as in section 3.6, and the depth of
+unit 0 can be written at any edge. Two flits of one port can be marked, and the model follows the
+marks to the units. It checks the properties below.
 
-Neither model covers the reset handshake of the clock-crossing FIFOs, which the bench covers in
-test=resets. The state counts, run times and findings are recorded with the runs.
+- A marked flit reaches only the units of its mask, at most once each, and has reached all of them
+  when it leaves the crossbar.
+- The second marked flit never reaches a unit before the first one.
+- The L2 credits and the egress credits of each unit are conserved in every cycle.
+- The head queue never holds more than three entries and reads in flight, no unit queue overflows,
+  no credit pulse arrives with no flit outstanding, and a sender that keeps to its credits never
+  meets NO_CREDIT.
+- A port that loses an arbitration wins the next one for the same unit.
+- In every cycle without new flits, with units that free an entry whenever they hold one, a weighted
+  distance of all flits and credits from the drained state falls, so the pipeline drains from every
+  reachable state.
+
+The two ports are cut differently to keep the run within its limit. Port 0 has four buffer entries,
+the fewest that hold a full head queue, a read in flight and an unread entry behind them. Its sender
+writes the buffer directly and gets each credit back at the pop, which only adds behaviours. Port 1
+has one buffer entry behind the full L2 link, with its pin register, the empty-mask drop and the
+owed credits. With two entries on port 1 the model held 9.6 million states and ran for 218 to 330 s,
+too close to the limit. Unit 0 has a write queue of two entries and a depth of 1 or 2, and unit 1 a
+queue of one entry and a depth of 1. The mask of a flit is chosen when the flit becomes the front
+entry, because nothing reads it earlier except the empty-mask check.
+
+The model leaves out the block's sizes (4 ports, 8 units, 64-entry buffers and depths up to 15), the
+payload and all header fields but the mask, parity errors, senders that overrun their credits,
+resets, the clock crossing of QUEUE_DEPTH writes, the early registering of the credit-available bit
+and depth changes of unit 1. With one entry on port 1, back-to-back pops are checked on port 0 only,
+and an empty-mask drop at the edge of a pop is not checked.
+
+Multicast through the single launch register of each port was found correct, including a flit
+granted to its units in different cycles. So were a pop and a capture at one edge, the next front
+entry without a bubble, and a depth lowered below the outstanding count.
+
+10.3 Findings and Decisions
+---------------------------
+
+The models found the cases below, each of which changed the specification and not the hardware.
+
+====  =======  ==========================================  ==========================================
+ID    Model    Finding                                     Decision
+====  =======  ==========================================  ==========================================
+B1    Barrier  A re-arm driven in the cycle in which the   The early re-arm is specified, not
+               last flit of a slot is visible, or in the   detected. A unit must wait for
+               next cycle, is accepted without ARM_BUSY.   ``cu_<j>_done_valid`` of a slot before it
+               The count reaches zero at the end of the    arms the slot again. The completion that
+               last flit's cycle c and an arm is applied   follows an early re-arm belongs to the
+               one edge after it is driven, while the      old arm, and the new arm keeps counting.
+               completion is visible only in cycle c+2.    An arm driven in cycle c-1 or earlier is
+                                                           ARM_BUSY.
+B2    Barrier  An arm of zero bytes for an armed or        Each arm and each flit raises at most one
+               out-of-range slot had no error priority,    error. An arm raises SLOT_RANGE, ARM_ZERO
+               and the first run failed on it.             or ARM_BUSY, and a flit SLOT_RANGE,
+                                                           NOT_ARMED or UNDERFLOW, the first that
+                                                           applies in that order. A zero-byte arm of
+                                                           an armed slot raises ARM_ZERO alone.
+A3    Arbiter  The egress credit round trip is u + 4       The specification states u + 4 (section
+               cycles, which is 5 for a unit that          3.6). The reset depth of 8 is kept and
+               returns each credit one cycle after it      gives full rate for u up to 4. A depth of
+               takes the flit. The earlier figure of       4 gives 4/5 of a flit per cycle at
+               seven cycles assumes u = 3.                 u = 1.
+====  =======  ==========================================  ==========================================
+
+A3 was derived from the stage timing and checked in a variant of the arbitration model that counts
+the edges between two grants to unit 1 at depth 1. Its run (7.2 million states, 157 s) showed that
+the grants are at least five edges apart and that five is reached. The variant is not part of
+``make model``.
+
+To show that the checks are not vacuous, copies of the models with a planted fault were run. Each
+fault below was caught.
+
+================================================  =======  =======================================
+Planted fault                                     Model    Caught by
+================================================  =======  =======================================
+Read issued while the head queue alone holds      Arbiter  The bound on entries and reads in flight,
+fewer than three entries (Design Review, R2)               and without it the overflow at capture
+Merge keeps the arm's count and loses the         Barrier  The count against the unit's view, and
+flit's (Design Review, R9)                                 without it the error prediction
+Grant and credit pulse at one edge counted as     Arbiter  Egress credit conservation, and without
+a grant alone (credit leak)                                it the drain check
+================================================  =======  =======================================
+
+10.4 Bench Tests
+----------------
+
+The counterexamples are replayed on the whole design by the testbench runs below. The runs passed in
+sign-off run R1, except that the B2 case was added to test=barrier after that run and has no
+sign-off result yet.
+
+=============================================  ============  ====================================
+Case                                           Run           Content
+=============================================  ============  ====================================
+B1, re-arm in the cycle of the last flit       test=barrier  No ARM_BUSY, old completion, new arm
+                                                             completed by a later flit, on one
+                                                             slot and in the sweep of every slot
+B2, zero-byte arm of an armed slot and of a    test=barrier  ARM_ZERO or SLOT_RANGE alone, the
+slot out of range                                            armed slot completes as armed
+A3, credit round trip                          test=credits  Rate at eight depths from 1 to 15
+                                                             with credits 1 and 3 cycles after
+                                                             the flit, against D / (u + 4)
+R2, head blocked with a full buffer behind it  test=backlog  Every flit delivered once, in order
+R9, arm merged with a flit                     test=barrier  Exact, short and over-long merges
+Credit leak                                    test=credits  A unit without credit back takes
+                                                             exactly its depth, before and after
+                                                             rate runs
+=============================================  ============  ====================================
+
+B1's re-arm in the cycle after the last flit has no directed case in the bench and is listed as open
+in the Design Review, R15. Neither model covers the reset handshake of the clock-crossing FIFOs,
+which has only random simulation in test=resets (Design Review, R5).
 
 11 Sizing and Revisions
 =======================
 
 The sizing parameter is ``BARRIER_SLOTS``, the number of slots for each unit, with a range of 8 to
 32. It is chosen so that the base's placed cell count, with timing repair and the clock tree and
-without taps and fill, comes nearest 48,000. The first synthesis and placement gave the counts
-below, and the value is 24.
+without taps and fill, comes nearest 48,000. Synthesis runs S1 to S4 and placement runs P1 to P3
+gave the counts below, and the value is 24.
 
-=====  ==================  =====================================
-Slots  Synthesized cells   Placed cells, before the clock tree
-=====  ==================  =====================================
-8      27,587              not placed
-16     32,728              35,830
-24     37,739              41,345
-32     43,420              47,980
-=====  ==================  =====================================
+=====  ==========================  =====================================
+Slots  Synthesized cells (run)     Placed cells, before the clock tree
+=====  ==========================  =====================================
+8      27,587 (S1)                 not placed
+16     32,728 (S2)                 35,830 (P1)
+24     37,739 (S3)                 41,345 (P2)
+32     43,420 (S4)                 47,980 (P3)
+=====  ==========================  =====================================
 
-The clock tree and hold repair add to the placed count, and the run table records the count after
-them.
+The clock tree, the port buffers and hold repair add to the placed count. Sign-off run R1 counted
+50,711 placed cells at 24 slots on the routed layout.
 
 The design description cannot override parameters, and the default in the RTL of the top module is
 the value used. The slot field in the header and on the arm pins is five bits wide at any slot
