@@ -175,13 +175,11 @@ package mcb_model_pkg;
                         bit flit_valid, int flit_slot, int flit_bytes, int slot_count,
                         ref int events [CLASSES], output bit done, output int done_slot);
       bit arm_taken;
-      bit flit_hit;
       bit was_armed [SLOT_CODES];
 
       done      = 0;
       done_slot = 0;
       arm_taken = 0;
-      flit_hit  = 0;
       foreach (armed[s]) was_armed[s] = armed[s];
 
       // Flit count-down
@@ -189,7 +187,6 @@ package mcb_model_pkg;
         if (flit_slot >= slot_count) begin
           events[SLOT_RANGE]++;
         end else if (was_armed[flit_slot]) begin
-          flit_hit = 1;
           if (flit_bytes > remaining[flit_slot]) begin
             events[UNDERFLOW]++;
           end else begin
