@@ -30,18 +30,18 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-foreach {layer strap} [list M5 $strap_m5 M6 $strap_m6 M8 $mesh_m8 M9 $mesh_m9] {
+foreach {layer strap} [list M5 $strap_m5 M6 $strap_m6 M7 $strap_m7 M8 $mesh_m8 M9 $mesh_m9] {
     add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] \
         -spacing [dict get $strap spacing] -pitch [dict get $strap pitch] \
         -offset [dict get $strap offset]
 }
 
-# M6 and M8 run the same way, so M6 joins the M9 mesh through a stack
-# over M7 and M8. Vias above M6 are stepped out to the deck's cut spacing.
+# Vias above M5 are stepped out to the deck's cut spacing of each layer.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $upper_cut_pitch
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_cut_pitch
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $upper_cut_pitch
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $upper_cut_pitch
 
 # ------------------------------------------------------------------

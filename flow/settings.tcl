@@ -93,14 +93,18 @@ set power_net           VDD
 set ground_net          VSS
 set rail_width          0.018
 set strap_m5            {width 0.120 spacing 0.072 pitch 5.400 offset 0.300}
-set macro_strap_m5      {width 0.120 spacing 0.600 pitch 2.400 offset 0.600}
+set macro_strap_m5      {width 0.216 spacing 0.504 pitch 2.400 offset 0.600}
+set m6_cut_pitch        0.078
 set upper_cut_pitch     0.114
 
 # M6 and M8 run the same way. Each M8 strap lies centred over an M6 strap of
-# its own net, so the M6 to M9 via stacks never cross the other net on M8.
-set strap_m6            {width 0.288 spacing 2.412 pitch 5.400 offset 2.000}
-set mesh_m8             {width 1.600 spacing 1.100 pitch 10.800 offset 1.344}
-set mesh_m9             {width 1.600 spacing 3.800 pitch 10.800 offset 2.000}
+# its own net, and an M7 strap under each M9 strap joins them, at the deck's
+# 0.64 um width limit for M7. The wide M6, M8 and M9 straps and the doubled
+# macro straps carry the macros' current out of the south band (run R2).
+set strap_m6            {width 0.576 spacing 2.124 pitch 5.400 offset 2.000}
+set strap_m7            {width 0.544 spacing 4.856 pitch 10.800 offset 2.000}
+set mesh_m8             {width 2.000 spacing 3.400 pitch 10.800 offset 1.344}
+set mesh_m9             {width 2.000 spacing 3.400 pitch 10.800 offset 2.000}
 
 # ------------------------------------------------------------------
 # Placement
