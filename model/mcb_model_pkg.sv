@@ -399,10 +399,10 @@ package mcb_model_pkg;
   } buffer_entry_t;
 
   // Buffer, read issue, head queue, round-robin grants and egress credit
-  // counts as the block specification gives them. Each call of grants()
-  // and commit() stands for one cycle; the caller runs it behind the
-  // pins, so that the grants seen on the unit pins can settle a cycle in
-  // which the model cannot know a unit's depth.
+  // counts as the block specification gives them. Each call of commit()
+  // ends one cycle. The caller runs the model two cycles behind the pins
+  // and commits the grants seen there, so a cycle in which the model
+  // cannot know a unit's depth does not lead it astray.
   class mcb_arbiter_model;
     buffer_entry_t buffer   [PORTS][$];
     buffer_entry_t head     [PORTS][$];
@@ -619,8 +619,8 @@ package mcb_model_pkg;
       end
     endfunction
 
-    // A write answered OKAY. Clears take effect at the totals of the cycle
-    // given, which the caller chooses at quiescence.
+    // A write answered OKAY. A clear takes every event counted so far, so
+    // clears are made while no event is in flight.
     function void write(logic [11:0] address, logic [31:0] value);
       if (address == ADDR_QUEUE_DEPTH) begin
         queue_depth = value;
@@ -647,8 +647,8 @@ package mcb_model_pkg;
       return value > COUNT_MAX ? COUNT_MAX : value;
     endfunction
 
-    // Checks a read answered OKAY. Events from cycle "early" on may or may
-    // not be in the value; those up to cycle "late" may be.
+    // Checks a read answered OKAY. Events up to cycle "early" must be in
+    // the value, and those up to cycle "late" may be.
     function bit check_read(logic [11:0] address, logic [31:0] value, int early, int late, int now,
                             output string expected_text);
       expected_text = "";
