@@ -10,7 +10,7 @@ SIM_STARTS  ?= 1 2 3
 
 # Sources, runs and defines come from the design description, with the
 # macro's own model after the RTL.
-SIM_READ    = python3 -c 'import json, sys; d = json.load(open("$(SIM_DESIGN)")); print($(1))'
+SIM_READ    = python3 -c 'import json; d = json.load(open("$(SIM_DESIGN)")); print($(1))'
 SIM_RTL    := $(shell $(call SIM_READ," ".join(d["files"])))
 SIM_BENCH  := $(shell $(call SIM_READ," ".join(d["bench"]["files"])))
 SIM_DEFS   := $(shell $(call SIM_READ," ".join("+define+" + x for x in d.get("defines", []) + d["bench"].get("defines", []))))
