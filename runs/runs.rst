@@ -6,7 +6,7 @@ Each run below decided something about the base revision. Figures are at the SS 
 functional constraints unless a column says otherwise, slack in ps, area in um2 of standard cells
 and macros, and cells without taps and fill. A dash marks a figure that the run did not produce.
 Runs S1 to S4 and P1 to P3 ran before the commits that hold their scripts were made, on the same
-scripts; R1 ran on commit 1ec3505.
+scripts; R1 ran on commit 1ec3505 and R2 on commit 8bdd9c8.
 
 =====  ===================  =========  =====  =====  ======  ========  =====  =======  ======  ============================
 Run    Stage reached        Slots      WNS    TNS    Hold    Overflow  DRC    Area     Cells   Record
@@ -19,6 +19,7 @@ P1     placement            16         +88    0      -9.8    --        --     8,
 P2     placement            24         +84    0      -9.8    0         --     9,890    41,345  `sizing <sizing.rst>`_
 P3     placement            32         --     --     --      --        --     10,914   47,980  `sizing <sizing.rst>`_
 R1     sign-off, routed     24         +70    0      +5.7    0         995    10,639   50,711  `first sign-off <r1.rst>`_
+R2     sign-off, routed     24         +77    0      +5.1    0         0      10,710   51,581  `widened grid <r2.rst>`_
 =====  ===================  =========  =====  =====  ======  ========  =====  =======  ======  ============================
 
 Notes on the columns:
@@ -28,4 +29,5 @@ Notes on the columns:
   hold at the FF corner.
 - P2's overflow comes from a global route of the placed layout outside the flow, which left no edge
   over its real capacity.
-- R1's DRC count is sign-off's, in two rules of the power grid's vias and straps.
+- R1's DRC count is sign-off's, in two rules of the power grid's vias and straps, which R2's grid
+  removed.
