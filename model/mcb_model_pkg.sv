@@ -149,9 +149,9 @@ package mcb_model_pkg;
   // Barrier slots of one unit
   // ------------------------------------------------------------------
 
-  // One call of apply() stands for one rising edge: the arm comes from
-  // the arm pin register (driven one cycle earlier) and the flit is the
-  // one visible on the unit pins in the cycle that the edge ends.
+  // One call of apply() stands for one rising edge. The arm comes from
+  // the arm pin register and the flit from the barrier's own flit
+  // register, so both were driven or visible one cycle before that edge.
   class mcb_barrier_model;
     bit armed     [SLOT_CODES];
     int remaining [SLOT_CODES];
@@ -176,43 +176,39 @@ package mcb_model_pkg;
                         ref int events [CLASSES], output bit done, output int done_slot);
       bit arm_taken;
       bit was_armed [SLOT_CODES];
+      int count;
 
       done      = 0;
       done_slot = 0;
       arm_taken = 0;
       foreach (armed[s]) was_armed[s] = armed[s];
 
-      // Flit count-down
+      // Flit count-down. A count that would go below zero stops at zero
+      // and completes the slot, with UNDERFLOW.
       if (flit_valid) begin
+        count = -1;
         if (flit_slot >= slot_count) begin
           events[SLOT_RANGE]++;
         end else if (was_armed[flit_slot]) begin
-          if (flit_bytes > remaining[flit_slot]) begin
-            events[UNDERFLOW]++;
-          end else begin
-            remaining[flit_slot] -= flit_bytes;
-            if (remaining[flit_slot] == 0) begin
-              armed[flit_slot] = 0;
-              done             = 1;
-              done_slot        = flit_slot;
-            end
-          end
+          count = remaining[flit_slot];
         end else if (arm_valid && arm_slot == flit_slot && arm_bytes != 0) begin
           arm_taken = 1;
           merges++;
-          if (flit_bytes > arm_bytes) begin
-            events[UNDERFLOW]++;
-            armed[flit_slot]     = 1;
-            remaining[flit_slot] = arm_bytes;
-          end else if (flit_bytes == arm_bytes) begin
-            done      = 1;
-            done_slot = flit_slot;
-          end else begin
-            armed[flit_slot]     = 1;
-            remaining[flit_slot] = arm_bytes - flit_bytes;
-          end
+          count = arm_bytes;
         end else begin
           events[NOT_ARMED]++;
+        end
+        if (count >= 0) begin
+          if (flit_bytes > count) events[UNDERFLOW]++;
+          if (flit_bytes >= count) begin
+            armed[flit_slot]     = 0;
+            remaining[flit_slot] = 0;
+            done                 = 1;
+            done_slot            = flit_slot;
+          end else begin
+            armed[flit_slot]     = 1;
+            remaining[flit_slot] = count - flit_bytes;
+          end
         end
       end
 

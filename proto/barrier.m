@@ -3,9 +3,10 @@
 -- ------------------------------------------------------------------
 
 -- Every rule firing is one core clock cycle. The unit drives an arm on its
--- pins, the egress presents a flit on the unit pins, and the slot table, the
--- arm pin register, the completion register and the done pin register all
--- update at the edge that ends the cycle.
+-- pins and the egress presents a flit on the unit pins. At the edge that ends
+-- the cycle both are captured, the arm in its pin register and the flit in the
+-- flit register beside it, and the slot table applies the pair captured one
+-- edge earlier. The completion register and the done pin register follow.
 
 -- ------------------------------------------------------------------
 -- Sizes
@@ -43,12 +44,19 @@ type
 -- ------------------------------------------------------------------
 
 var
-  -- arm pin register, with the result the unit expects when it is applied
+  -- arm pin register and flit register, each with the result the unit
+  -- expects when it is applied
   arm_pin : record
     valid  : boolean;
     slot   : slot_id;
     bytes  : byte_count;
     expect : arm_result;
+  end;
+  flit_pin : record
+    valid  : boolean;
+    slot   : slot_id;
+    bytes  : flit_count;
+    expect : flit_result;
   end;
 
   -- slot table
@@ -84,8 +92,8 @@ begin
   completion.slot := s;
 end;
 
--- One slot at one edge. The arm comes from the arm pin register and the flit
--- from the unit pin register, so both are applied at the same edge.
+-- One slot at one edge, with the arm and the flit captured at the previous
+-- edge.
 procedure ApplySlot(s           : slot_index;
                     msg         : message;
                     arm_bytes   : byte_count;
@@ -115,10 +123,9 @@ begin
         pulses.arm_zero := true;
         pulses.not_armed := true;
       elsif flit_bytes > arm_bytes then
-        cover "merged flit above the arm" true;
+        cover "merged flit above the arm completes" true;
         pulses.underflow := true;
-        slots[s].state := SLOT_COUNTING;
-        slots[s].remaining := arm_bytes;
+        Complete(s);
       elsif flit_bytes = arm_bytes then
         cover "merge completes at once" true;
         Complete(s);
@@ -137,17 +144,18 @@ begin
       pulses.arm_zero := true;
     elsif msg = MSG_ARM | msg = MSG_ARM_FLIT then
       cover "busy arm" msg = MSG_ARM;
-      cover "busy arm at the edge of the last flit"
+      cover "busy arm in the cycle of the last flit"
         msg = MSG_ARM_FLIT & flit_bytes = slots[s].remaining;
+      cover "busy arm in the cycle of an underflow"
+        msg = MSG_ARM_FLIT & flit_bytes > slots[s].remaining;
       pulses.arm_busy := true;
     end;
     switch msg
     case MSG_NONE, MSG_ARM:
     case MSG_FLIT, MSG_ARM_FLIT:
-      if flit_bytes > slots[s].remaining then
-        cover "underflow" true;
-        pulses.underflow := true;
-      elsif flit_bytes = slots[s].remaining then
+      if flit_bytes >= slots[s].remaining then
+        cover "underflow completes" flit_bytes > slots[s].remaining;
+        pulses.underflow := flit_bytes > slots[s].remaining;
         slots[s].state := SLOT_IDLE;
         undefine slots[s].remaining;
         Complete(s);
@@ -173,19 +181,6 @@ begin
   return unit[s].state = UNIT_IDLE | (done_pin.valid & done_pin.slot = s);
 end;
 
-function FlitResult(slot : slot_id; bytes : flit_count) : flit_result;
-begin
-  if slot >= SLOT_COUNT then
-    return FLIT_RANGE;
-  elsif unit[slot].state = UNIT_IDLE | unit[slot].outstanding = 0 then
-    return FLIT_NOT_ARMED;
-  elsif bytes > unit[slot].outstanding then
-    return FLIT_UNDERFLOW;
-  else
-    return FLIT_OK;
-  end;
-end;
-
 function ArmResult(slot : slot_id; bytes : byte_count) : arm_result;
 begin
   if slot >= SLOT_COUNT then
@@ -199,34 +194,45 @@ begin
   end;
 end;
 
--- Bytes that the unit still expects on the slot after this cycle's flit.
-function OutstandingAfter(s         : slot_index;
-                          flit_valid: boolean;
-                          flit_slot : slot_id;
-                          flit_bytes: flit_count) : byte_count;
+-- An arm and a flit of one slot in one cycle at the pins are one merged
+-- request, so the flit counts from the arm's bytes.
+function FlitResult(slot       : slot_id;
+                    bytes      : flit_count;
+                    arm_valid  : boolean;
+                    arm_slot   : slot_id;
+                    arm_bytes  : byte_count) : flit_result;
 begin
-  if unit[s].state = UNIT_IDLE then
-    return 0;
-  elsif flit_valid & flit_slot = s & FlitResult(flit_slot, flit_bytes) = FLIT_OK then
-    return unit[s].outstanding - flit_bytes;
+  if slot >= SLOT_COUNT then
+    return FLIT_RANGE;
+  elsif !UnitIdle(slot) & unit[slot].outstanding > 0 then
+    if bytes > unit[slot].outstanding then
+      return FLIT_UNDERFLOW;
+    else
+      return FLIT_OK;
+    end;
+  elsif arm_valid & arm_slot = slot & ArmResult(arm_slot, arm_bytes) = ARM_OK then
+    if bytes > arm_bytes then
+      return FLIT_UNDERFLOW;
+    else
+      return FLIT_OK;
+    end;
   else
-    return unit[s].outstanding;
+    return FLIT_NOT_ARMED;
   end;
 end;
 
--- A re-arm driven in the cycle of the last flit or in the cycle after it
--- reaches a slot that is already idle, so the slot table cannot flag it. The
--- unit must wait for the completion, and the model drives no such arm.
+-- The slot is idle from the edge after the last flit's cycle, and the
+-- completion is visible two cycles later. An arm driven in either of the two
+-- cycles after the last flit reaches the idle slot, so the slot table cannot
+-- flag it. The unit must wait for the completion, and the model drives no
+-- such arm.
 function ArmAllowed(arm_slot  : slot_id;
-                    arm_bytes : byte_count;
-                    flit_valid: boolean;
-                    flit_slot : slot_id;
-                    flit_bytes: flit_count) : boolean;
+                    arm_bytes : byte_count) : boolean;
 begin
   if ArmResult(arm_slot, arm_bytes) != ARM_BUSY then
     return true;
   else
-    return OutstandingAfter(arm_slot, flit_valid, flit_slot, flit_bytes) > 0;
+    return unit[arm_slot].outstanding > 0;
   end;
 end;
 
@@ -250,6 +256,28 @@ var
 begin
   rearm := arm_valid & done_pin.valid & done_pin.slot = arm_slot;
 
+  -- expected results, from the unit view before this cycle's requests
+  if arm_valid then
+    expect_arm := ArmResult(arm_slot, arm_bytes);
+  else
+    expect_arm := ARM_OK;
+  end;
+  if flit_valid then
+    expect_flit := FlitResult(flit_slot, flit_bytes, arm_valid, arm_slot, arm_bytes);
+  else
+    expect_flit := FLIT_OK;
+  end;
+
+  cover "arm and flit merged in one pin cycle"
+    arm_valid & flit_valid & arm_slot = flit_slot & expect_arm = ARM_OK;
+  cover "flit in the cycle after its arm"
+    flit_valid & arm_pin.valid & arm_pin.slot = flit_slot & arm_pin.expect = ARM_OK
+    & expect_flit = FLIT_OK;
+  cover "arm in the cycle after a flit to the idle slot"
+    arm_valid & expect_arm = ARM_OK & flit_pin.valid & flit_pin.slot = arm_slot
+    & flit_pin.expect = FLIT_NOT_ARMED;
+  cover "re-arm in the cycle the completion is seen" rearm & expect_arm = ARM_OK;
+
   -- completion seen by the unit
   if done_pin.valid then
     alias u : unit[done_pin.slot] do
@@ -264,18 +292,6 @@ begin
     end;
   end;
 
-  -- expected results, from the unit view before this cycle's arm
-  if flit_valid then
-    expect_flit := FlitResult(flit_slot, flit_bytes);
-  else
-    expect_flit := FLIT_OK;
-  end;
-  if arm_valid then
-    expect_arm := ArmResult(arm_slot, arm_bytes);
-  else
-    expect_arm := ARM_OK;
-  end;
-
   -- slot table at the edge
   clear pulses;
   done_pin := completion;
@@ -284,7 +300,7 @@ begin
   if arm_pin.valid & arm_pin.slot >= SLOT_COUNT then
     pulses.arm_range := true;
   end;
-  if flit_valid & flit_slot >= SLOT_COUNT then
+  if flit_pin.valid & flit_pin.slot >= SLOT_COUNT then
     pulses.flit_range := true;
   end;
   for s : slot_index do
@@ -295,14 +311,16 @@ begin
     else
       applied_bytes := 0;
     end;
-    if flit_valid & flit_slot = s then
+    if flit_pin.valid & flit_pin.slot = s then
       if msg = MSG_ARM then
         msg := MSG_ARM_FLIT;
       else
         msg := MSG_FLIT;
       end;
+      ApplySlot(s, msg, applied_bytes, flit_pin.bytes, pulses);
+    else
+      ApplySlot(s, msg, applied_bytes, 0, pulses);
     end;
-    ApplySlot(s, msg, applied_bytes, flit_bytes, pulses);
   end;
 
   -- error pulses against the unit view
@@ -313,26 +331,29 @@ begin
   else
     assert !pulses.arm_range & !pulses.arm_zero & !pulses.arm_busy "arm error without an arm";
   end;
-  assert pulses.flit_range = (expect_flit = FLIT_RANGE)     "flit range error mismatch";
-  assert pulses.not_armed  = (expect_flit = FLIT_NOT_ARMED) "not armed error mismatch";
-  assert pulses.underflow  = (expect_flit = FLIT_UNDERFLOW) "underflow error mismatch";
-  assert !pulses.flit_range & !pulses.not_armed & !pulses.underflow | flit_valid
-    "flit error without a flit";
+  if flit_pin.valid then
+    assert pulses.flit_range = (flit_pin.expect = FLIT_RANGE)     "flit range error mismatch";
+    assert pulses.not_armed  = (flit_pin.expect = FLIT_NOT_ARMED) "not armed error mismatch";
+    assert pulses.underflow  = (flit_pin.expect = FLIT_UNDERFLOW) "underflow error mismatch";
+  else
+    assert !pulses.flit_range & !pulses.not_armed & !pulses.underflow "flit error without a flit";
+  end;
 
   cover "arm out of range" pulses.arm_range;
   cover "flit out of range" pulses.flit_range;
-  cover "re-arm in the cycle the completion is seen" rearm & expect_arm = ARM_OK;
 
-  -- unit view after the cycle
-  if flit_valid & expect_flit = FLIT_OK then
-    unit[flit_slot].outstanding := unit[flit_slot].outstanding - flit_bytes;
-  end;
+  -- unit view after the cycle, the arm ahead of a merged flit
   if arm_valid & expect_arm = ARM_OK then
     unit[arm_slot].state := UNIT_WAITING;
     unit[arm_slot].outstanding := arm_bytes;
   end;
+  if flit_valid & expect_flit = FLIT_OK then
+    unit[flit_slot].outstanding := unit[flit_slot].outstanding - flit_bytes;
+  elsif flit_valid & expect_flit = FLIT_UNDERFLOW then
+    unit[flit_slot].outstanding := 0;
+  end;
 
-  -- arm pin register
+  -- arm pin register and flit register
   arm_pin.valid := arm_valid;
   if arm_valid then
     arm_pin.slot := arm_slot;
@@ -342,6 +363,16 @@ begin
     undefine arm_pin.slot;
     undefine arm_pin.bytes;
     undefine arm_pin.expect;
+  end;
+  flit_pin.valid := flit_valid;
+  if flit_valid then
+    flit_pin.slot := flit_slot;
+    flit_pin.bytes := flit_bytes;
+    flit_pin.expect := expect_flit;
+  else
+    undefine flit_pin.slot;
+    undefine flit_pin.bytes;
+    undefine flit_pin.expect;
   end;
 end;
 
@@ -355,6 +386,10 @@ begin
   undefine arm_pin.slot;
   undefine arm_pin.bytes;
   undefine arm_pin.expect;
+  flit_pin.valid := false;
+  undefine flit_pin.slot;
+  undefine flit_pin.bytes;
+  undefine flit_pin.expect;
   for s : slot_index do
     slots[s].state := SLOT_IDLE;
     undefine slots[s].remaining;
@@ -380,7 +415,7 @@ end;
 
 ruleset arm_slot : slot_id; arm_bytes : byte_count do
   rule "arm"
-    ArmAllowed(arm_slot, arm_bytes, false, 0, 0)
+    ArmAllowed(arm_slot, arm_bytes)
   ==>
   begin
     Cycle(true, arm_slot, arm_bytes, false, 0, 0);
@@ -399,7 +434,7 @@ end;
 ruleset arm_slot : slot_id; arm_bytes : byte_count;
         flit_slot : slot_id; flit_bytes : flit_count do
   rule "arm and flit"
-    ArmAllowed(arm_slot, arm_bytes, true, flit_slot, flit_bytes)
+    ArmAllowed(arm_slot, arm_bytes)
   ==>
   begin
     Cycle(true, arm_slot, arm_bytes, true, flit_slot, flit_bytes);
@@ -410,20 +445,38 @@ end;
 -- Properties
 -- ------------------------------------------------------------------
 
+-- A flit in the flit register has been counted by the unit but not yet by
+-- the slot table.
 invariant "count matches the unit view"
   forall s : slot_index do
     slots[s].state = SLOT_COUNTING
       -> unit[s].state = UNIT_WAITING
-         & slots[s].remaining = unit[s].outstanding
          & slots[s].remaining > 0
+         & !(arm_pin.valid & arm_pin.slot = s & arm_pin.expect = ARM_OK)
+         & (flit_pin.valid & flit_pin.slot = s
+              -> flit_pin.expect = FLIT_OK
+                 & slots[s].remaining = unit[s].outstanding + flit_pin.bytes
+               | flit_pin.expect = FLIT_UNDERFLOW
+                 & flit_pin.bytes > slots[s].remaining
+                 & unit[s].outstanding = 0)
+         & (!(flit_pin.valid & flit_pin.slot = s)
+              -> slots[s].remaining = unit[s].outstanding)
   end;
 
 invariant "every waiting unit has its arm in flight, counting or completing"
   forall s : slot_index do
     unit[s].state = UNIT_WAITING
-      -> slots[s].state = SLOT_COUNTING
+      -> (slots[s].state = SLOT_COUNTING
+          & (unit[s].outstanding > 0 | flit_pin.valid & flit_pin.slot = s))
          | (arm_pin.valid & arm_pin.slot = s & arm_pin.expect = ARM_OK
-            & arm_pin.bytes = unit[s].outstanding)
+            & (flit_pin.valid & flit_pin.slot = s
+                 -> flit_pin.expect = FLIT_OK
+                    & arm_pin.bytes = unit[s].outstanding + flit_pin.bytes
+                  | flit_pin.expect = FLIT_UNDERFLOW
+                    & flit_pin.bytes > arm_pin.bytes
+                    & unit[s].outstanding = 0)
+            & (!(flit_pin.valid & flit_pin.slot = s)
+                 -> arm_pin.bytes = unit[s].outstanding))
          | (unit[s].outstanding = 0
             & (completion.valid & completion.slot = s
                | done_pin.valid & done_pin.slot = s))

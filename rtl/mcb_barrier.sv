@@ -47,6 +47,29 @@ module mcb_barrier #(
   end
 
   // --------------------------------------------------------------------------
+  // Flit register
+  // --------------------------------------------------------------------------
+
+  // The flit is held one cycle more, as the arm is at its pin register, so an
+  // arm and a flit that meet in one cycle at the unit pins meet at one edge.
+  logic       flit_valid_q;
+  logic [4:0] flit_slot_q;
+  logic [4:0] flit_bytes_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flit_valid_q <= 1'b0;
+    end else begin
+      flit_valid_q <= flit_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flit_slot_q  <= flit_slot;
+    flit_bytes_q <= flit_bytes;
+  end
+
+  // --------------------------------------------------------------------------
   // Slot table read
   // --------------------------------------------------------------------------
 
@@ -62,7 +85,7 @@ module mcb_barrier #(
     flit_remaining = '0;
     arm_armed      = 1'b0;
     for (int s = 0; s < BARRIER_SLOTS; s++) begin
-      if (flit_slot == 5'(s)) begin
+      if (flit_slot_q == 5'(s)) begin
         flit_armed     = armed[s];
         flit_remaining = remaining[s];
       end
@@ -85,28 +108,27 @@ module mcb_barrier #(
   logic        borrow;
   logic        zero;
   logic        flit_counts;
-  logic        flit_write;
   logic        arm_write;
   logic        completion;
 
-  assign flit_in_range = {1'b0, flit_slot} < slot_count;
+  assign flit_in_range = {1'b0, flit_slot_q} < slot_count;
   assign arm_in_range  = {1'b0, arm_slot_q} < slot_count;
   assign arm_nonzero   = |arm_bytes_q;
 
   // An arm and a flit for one unarmed slot at the same edge are merged, so the
   // flit counts down from the arm's bytes instead of the stored count.
-  assign merge   = arm_valid_q & flit_valid & (arm_slot_q == flit_slot) & !flit_armed & arm_nonzero;
+  assign merge   = arm_valid_q & flit_valid_q & (arm_slot_q == flit_slot_q) & !flit_armed & arm_nonzero;
   assign minuend = merge ? arm_bytes_q : flit_remaining;
 
-  assign {borrow, difference} = {1'b0, minuend} - {16'b0, flit_bytes};
-  assign zero                 = ~|difference;
+  // A count that would fall below zero ends at zero and completes the slot, so
+  // a unit that sent too many bytes still gets its completion.
+  assign {borrow, difference} = {1'b0, minuend} - {16'b0, flit_bytes_q};
+  assign zero                 = borrow | ~|difference;
 
-  assign flit_counts = flit_valid & flit_in_range & (flit_armed | merge);
-  assign flit_write  = flit_counts & !borrow;
-  assign completion  = flit_write & zero;
+  assign flit_counts = flit_valid_q & flit_in_range & (flit_armed | merge);
+  assign completion  = flit_counts & zero;
 
-  // A merged arm whose flit underflows is applied as a plain arm.
-  assign arm_write = arm_valid_q & arm_in_range & arm_nonzero & !arm_armed & !(merge & !borrow);
+  assign arm_write = arm_valid_q & arm_in_range & arm_nonzero & !arm_armed & !merge;
 
   // --------------------------------------------------------------------------
   // Slot table write
@@ -116,7 +138,7 @@ module mcb_barrier #(
 
   mcb_clock_gate u_table_gate (
     .clk         (clk),
-    .enable      (flit_valid | arm_valid_q | !rst_n),
+    .enable      (flit_valid_q | arm_valid_q | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (table_clk)
   );
@@ -125,7 +147,7 @@ module mcb_barrier #(
     for (int s = 0; s < BARRIER_SLOTS; s++) begin
       if (!rst_n) begin
         armed[s] <= 1'b0;
-      end else if (flit_write && flit_slot == 5'(s)) begin
+      end else if (flit_counts && flit_slot_q == 5'(s)) begin
         armed[s] <= !zero;
       end else if (arm_write && arm_slot_q == 5'(s)) begin
         armed[s] <= 1'b1;
@@ -135,7 +157,7 @@ module mcb_barrier #(
 
   always_ff @(posedge table_clk) begin
     for (int s = 0; s < BARRIER_SLOTS; s++) begin
-      if (flit_write && flit_slot == 5'(s)) begin
+      if (flit_counts && flit_slot_q == 5'(s)) begin
         remaining[s] <= difference;
       end else if (arm_write && arm_slot_q == 5'(s)) begin
         remaining[s] <= arm_bytes_q;
@@ -156,8 +178,8 @@ module mcb_barrier #(
       err_arm_zero   <= 1'b0;
       err_arm_busy   <= 1'b0;
     end else begin
-      err_flit_range <= flit_valid & !flit_in_range;
-      err_not_armed  <= flit_valid & flit_in_range & !flit_armed & !merge;
+      err_flit_range <= flit_valid_q & !flit_in_range;
+      err_not_armed  <= flit_valid_q & flit_in_range & !flit_armed & !merge;
       err_underflow  <= flit_counts & borrow;
       err_arm_range  <= arm_valid_q & !arm_in_range;
       err_arm_zero   <= arm_valid_q & arm_in_range & !arm_nonzero;
@@ -180,7 +202,7 @@ module mcb_barrier #(
       done_slot        <= '0;
     end else begin
       completion_valid <= completion;
-      completion_slot  <= completion ? flit_slot : 5'd0;
+      completion_slot  <= completion ? flit_slot_q : 5'd0;
       done_valid       <= completion_valid;
       done_slot        <= completion_slot;
     end
