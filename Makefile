@@ -7,7 +7,7 @@ REVISION ?= base
 LEVEL    := mcb_$(REVISION)
 CONFIG   := signoff/$(LEVEL).toml
 
-.PHONY: all ci model docs early signoff-function signoff clean
+.PHONY: all ci model docs early signoff-function signoff signoff-level clean
 
 all: place
 
@@ -44,10 +44,24 @@ docs:
 # Sign-off
 # ------------------------------------------------------------------
 
-signoff-function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/$(LEVEL).function
+LEVELS := base final
 
-signoff: final check-floorplan check-xprop
+signoff-function:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/$(LEVEL).function
+
+# Every level is rebuilt and judged, the base first, because the final's
+# pins and outline are compared with the base's routed layout. A level that
+# fails does not stop the next one.
+signoff:
+	@failed=0; \
+	for revision in $(LEVELS); do \
+	  echo "=== mcb_$$revision"; \
+	  $(MAKE) --no-print-directory REVISION=$$revision signoff-level || failed=$$((failed + 1)); \
+	done; \
+	echo "$$failed of $(words $(LEVELS)) levels failed"; \
+	[ $$failed -eq 0 ]
+
+signoff-level: final check-floorplan check-xprop
 	$(MAKE) check-vt check-scan CHECKS_STAGE=final
 	signoff run $(CONFIG)
 
@@ -58,22 +72,38 @@ early: $(PNR_DIR)/place/mcb.def
 # Continuous integration
 # ------------------------------------------------------------------
 
-CI_STEPS := docs signoff-function place check-floorplan check-floorplan-cases check-xprop check-vt \
-            check-scan check-cases eqcheck-place early
+# Steps for every level. The checks' own bad-input cases read the base's
+# placed layout, and the late-synchronizer check runs on the final, the
+# longer bench, to even out the two levels' times.
+CI_LEVEL_STEPS := signoff-function place check-floorplan check-xprop check-vt check-scan eqcheck-place early
+CI_BASE_STEPS  := docs $(CI_LEVEL_STEPS) check-floorplan-cases check-cases
+CI_FINAL_STEPS := $(CI_LEVEL_STEPS) check-cdc check-cdc-case
 
-# Every step runs, also after a failure, and the last line counts them.
+# The levels run side by side, each with its own log and check outputs, so
+# that CI takes about as long as one level. Every step runs, also after a
+# failure. The logs are shown in turn and the last line counts the steps.
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); \
-	  else \
-	    failed=$$((failed + 1)); echo "=== $$step FAILED"; \
-	  fi; \
+	@mkdir -p build/ci
+	@for level in $(LEVELS); do \
+	  case $$level in \
+	    base) steps="$(CI_BASE_STEPS)" ;; \
+	    *)    steps="$(CI_FINAL_STEPS)" ;; \
+	  esac; \
+	  ( for step in $$steps; do \
+	      echo "=== $$step mcb_$$level"; \
+	      if $(MAKE) --no-print-directory REVISION=$$level CHECKS_OUT=build/checks/mcb_$$level $$step; then \
+	        echo "=== $$step mcb_$$level passed"; \
+	      else \
+	        echo "=== $$step mcb_$$level FAILED"; \
+	      fi; \
+	    done ) > build/ci/mcb_$$level.log 2>&1 & \
 	done; \
+	wait; \
+	for level in $(LEVELS); do cat build/ci/mcb_$$level.log; done; \
+	passed=$$(cat $(foreach level,$(LEVELS),build/ci/mcb_$(level).log) | grep -c '^=== .* passed$$'); \
+	failed=$$(cat $(foreach level,$(LEVELS),build/ci/mcb_$(level).log) | grep -c '^=== .* FAILED$$'); \
 	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
 clean:
 	rm -rf build/$(LEVEL) build/signoff

@@ -12,7 +12,7 @@ foreach lef $cell_lefs {
     read_lef $lef
 }
 read_lef $macro_lef
-read_db $build_dir/route/mcb.odb
+read_db $build_dir/eco/mcb.odb
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------
