@@ -4,7 +4,8 @@
 
 # Included by the top Makefile and run from the repository root. Each stage
 # reads the database that the stage before it saved, and redo-STAGE runs
-# one stage alone from there.
+# one stage alone from there. PNR_DIR may be set on make's command line to
+# run the stages on a copy of a level's databases.
 
 REVISION ?= base
 
@@ -12,12 +13,12 @@ PNR_DESIGN  := mcb_$(REVISION)
 PNR_DIR     := build/$(PNR_DESIGN)
 PNR_NETLIST := $(PNR_DIR)/synth/mcb.v
 PNR_SCRIPTS := flow/settings.tcl flow/scan.tcl
-PNR_STAGES  := floorplan pdn place cts route
+PNR_STAGES  := floorplan pdn place cts route eco
 
-LAYPNR   := DESIGN=$(PNR_DESIGN) FLOW_HOOKS=tools/hooks laypnr -exit
-OPENROAD := DESIGN=$(PNR_DESIGN) openroad -exit
+LAYPNR   := DESIGN=$(PNR_DESIGN) BUILD_DIR=$(PNR_DIR) FLOW_HOOKS=tools/hooks laypnr -exit
+OPENROAD := DESIGN=$(PNR_DESIGN) BUILD_DIR=$(PNR_DIR) openroad -exit
 
-.PHONY: floorplan pdn place cts route final picture check-floorplan check-floorplan-cases \
+.PHONY: floorplan pdn place cts route eco final picture check-floorplan check-floorplan-cases \
         $(addprefix redo-,$(PNR_STAGES)) redo-final
 
 floorplan: $(PNR_DIR)/floorplan/mcb.odb
@@ -25,6 +26,7 @@ pdn:       $(PNR_DIR)/pdn/mcb.odb
 place:     $(PNR_DIR)/place/mcb.odb $(PNR_DIR)/place/mcb.png
 cts:       $(PNR_DIR)/cts/mcb.odb
 route:     $(PNR_DIR)/route/mcb.odb
+eco:       $(PNR_DIR)/eco/mcb.odb
 final:     $(PNR_DIR)/final/mcb.def $(PNR_DIR)/final/mcb.gds
 
 # ------------------------------------------------------------------
@@ -58,6 +60,11 @@ $(PNR_DIR)/route/mcb.odb: $(call stamped,flow/route.tcl $(PNR_SCRIPTS) constrain
 	$(call run_stage,route)
 	grep -h -e '^route:' -e '^worst slack' -e '^tns' $(PNR_DIR)/route/route.log
 
+$(PNR_DIR)/eco/mcb.odb: $(call stamped,flow/eco.tcl tools/hooks/eco.tcl $(PNR_SCRIPTS) constraints/func.sdc) \
+                        $(PNR_DIR)/route/mcb.odb
+	$(call run_stage,eco)
+	grep -h -e '^eco:' -e '^worst slack' -e '^tns' $(PNR_DIR)/eco/eco.log
+
 $(addprefix redo-,$(PNR_STAGES)): redo-%:
 	$(call run_stage,$*)
 
@@ -88,7 +95,7 @@ define run_stream
 	grep -h '^stream_gds:' $(PNR_DIR)/final/stream.log
 endef
 
-$(PNR_DIR)/final/mcb.def: $(call stamped,flow/finish.tcl $(PNR_SCRIPTS)) $(PNR_DIR)/route/mcb.odb
+$(PNR_DIR)/final/mcb.def: $(call stamped,flow/finish.tcl $(PNR_SCRIPTS)) $(PNR_DIR)/eco/mcb.odb
 	$(run_finish)
 
 # The register files have no layout of their own and stay empty cells.

@@ -2,8 +2,8 @@
 # sim.mk : testbench runs in Verilator and Poppy
 # ------------------------------------------------------------------
 
-SIM_DESIGN  ?= designs/mcb_base.json
-SIM_OUT     ?= build/bench
+SIM_DESIGN  ?= designs/mcb_$(REVISION).json
+SIM_OUT     ?= build/bench/mcb_$(REVISION)
 SIM_THREADS ?= 4
 SIM_PERIOD  ?= 0.909
 SIM_STARTS  ?= 1 2 3
@@ -25,7 +25,7 @@ SIM_KIT_SEQ   = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT
 
 SIM_VERILATOR = $(SIM_OUT)/verilator/mcb_tb
 
-.PHONY: sim sim-build sim-poppy sim-starts
+.PHONY: sim sim-build sim-poppy sim-starts check-cdc check-cdc-case
 
 # ------------------------------------------------------------------
 # Verilator, as sign-off runs the bench
@@ -102,3 +102,72 @@ sim-starts: $(SIM_SOURCES) $(SIM_DESIGN)
 	  done < $(SIM_OUT)/starts/runs.txt; \
 	done; \
 	exit $$failed
+
+# ------------------------------------------------------------------
+# Clock crossings with synchronizers that resolve late at random
+# ------------------------------------------------------------------
+
+SIM_CDC_OUT   ?= build/cdc/mcb_$(REVISION)
+SIM_CDC_SEEDS ?= 1 2 3 4 5 6 7 8
+SIM_CDC_RUNS  := resets ahb random
+SIM_CDC_SYNC  := tb/cdc/mcb_sync.sv
+SIM_CDC_CASE  := tests/cases/mcb_cdc_fifo_clear_at_once.sv
+SIM_CDC_RTL   := $(filter-out rtl/mcb_sync.sv,$(SIM_RTL))
+
+# Arguments: RTL files and output folder. The bench's run selection
+# compiles into one very large function that takes over ten minutes at
+# Verilator's default -Os, so these short runs are built with -O0.
+define sim_cdc_build
+	@mkdir -p $(2)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module mcb_tb -Mdir $(2) -o mcb_tb -j $(SIM_THREADS) $(SIM_DEFS) \
+	  -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" \
+	  $(SIM_ICG_MODEL) $(SIM_CDC_SYNC) $(1) $(SIM_MACROS) $(SIM_BENCH) > $(2)/build.log 2>&1 \
+	  || (tail -40 $(2)/build.log; exit 1)
+endef
+
+# Argument: output folder. Each seed draws the delays and the stimulus.
+# A late synchronizer stretches the ERROR window of a reset by up to
+# three hclk edges, which the bench is told. A pass needs BENCH PASS
+# from every run.
+define sim_cdc_runs
+	failed=0; \
+	for seed in $(SIM_CDC_SEEDS); do \
+	  for run in $(SIM_CDC_RUNS); do \
+	    log=$(1)/$$run-seed$$seed.log; \
+	    $(1)/mcb_tb +test=$$run +seed=$$seed +cdc_seed=$$seed +sync_late_edges=3 \
+	      +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	    if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	      echo "PASS $$run seed $$seed"; \
+	    else \
+	      echo "FAIL $$run seed $$seed: $$(grep -m 1 'BENCH FAIL' $$log)"; failed=1; \
+	    fi; \
+	  done; \
+	done; \
+	[ $$failed -eq 0 ]
+endef
+
+$(SIM_CDC_OUT)/rtl/mcb_tb: $(SIM_CDC_RTL) $(SIM_CDC_SYNC) $(SIM_MACROS) $(SIM_BENCH) $(SIM_ICG_MODEL) $(SIM_DESIGN)
+	$(call sim_cdc_build,$(SIM_CDC_RTL),$(SIM_CDC_OUT)/rtl)
+
+$(SIM_CDC_OUT)/case/mcb_tb: $(SIM_CDC_RTL) $(SIM_CDC_CASE) $(SIM_CDC_SYNC) $(SIM_MACROS) $(SIM_BENCH) \
+                            $(SIM_ICG_MODEL) $(SIM_DESIGN)
+	$(call sim_cdc_build,$(subst rtl/mcb_cdc_fifo.sv,$(SIM_CDC_CASE),$(SIM_CDC_RTL)),$(SIM_CDC_OUT)/case)
+
+check-cdc: $(SIM_CDC_OUT)/rtl/mcb_tb
+	@echo "check-cdc: $(SIM_CDC_RUNS) with seeds $(SIM_CDC_SEEDS)"
+	@$(call sim_cdc_runs,$(SIM_CDC_OUT)/rtl)
+
+# The FIFO whose halves clear their pointers at once must be rejected,
+# with the text of its "expect:" line.
+check-cdc-case: $(SIM_CDC_OUT)/case/mcb_tb
+	@folder=$(SIM_CDC_OUT)/case; \
+	expect=$$(sed -n 's%^// expect: %%p' $(SIM_CDC_CASE)); \
+	if ( $(call sim_cdc_runs,$$folder) ) > $$folder/summary.txt; then \
+	  echo "$(SIM_CDC_CASE): passed, so the check missed it"; exit 1; \
+	fi; \
+	if [ -z "$$expect" ] || ! grep -qF -- "$$expect" $$folder/summary.txt; then \
+	  echo "$(SIM_CDC_CASE): failed without '$$expect'"; exit 1; \
+	fi; \
+	echo "$(SIM_CDC_CASE): rejected in $$(grep -c '^FAIL' $$folder/summary.txt) of $$(grep -c '' $$folder/summary.txt) runs"; \
+	grep -m 1 -F -- "$$expect" $$folder/summary.txt | sed 's/^/  /'
