@@ -226,6 +226,7 @@ module mcb #(
   logic [3:0][7:0]   head_mask;
   logic [3:0][7:0]   grant;
   logic [3:0]        pop;
+  logic [3:0][6:0]   held_count;
   logic [3:0][127:0] launch_data;
   logic [3:0][15:0]  launch_be;
   logic [3:0][15:0]  launch_parity;
@@ -253,6 +254,7 @@ module mcb #(
       .head_mask      (head_mask[port]),
       .grant          (grant[port]),
       .pop            (pop[port]),
+      .held_count     (held_count[port]),
       .launch_data    (launch_data[port]),
       .launch_be      (launch_be[port]),
       .launch_parity  (launch_parity[port]),
@@ -274,6 +276,8 @@ module mcb #(
   logic [7:0]      flit_valid;
   logic [7:0][3:0] flit_select;
   logic [7:0]      unit_credit;
+  logic [7:0]      credit_ok;
+  logic [7:0][3:0] outstanding;
   logic [7:0]      err_credit_over;
   logic [31:0]     queue_depth;
 
@@ -288,6 +292,8 @@ module mcb #(
     .flit_select     (flit_select),
     .queue_depth     (queue_depth),
     .unit_credit     (unit_credit),
+    .credit_ok       (credit_ok),
+    .outstanding     (outstanding),
     .err_credit_over (err_credit_over)
   );
 
@@ -433,6 +439,108 @@ module mcb #(
   );
 
   // --------------------------------------------------------------------------
+  // Port monitors
+  // --------------------------------------------------------------------------
+
+`ifdef MCB_MONITORS
+  logic              monitor_run;
+  logic              window_first;
+  logic              window_last;
+  logic              window_latched;
+  logic [11:0][15:0] stall_threshold;
+  logic [11:0][21:0] occupancy_threshold;
+  logic [11:0][15:0] monitor_stall;
+  logic [11:0][21:0] monitor_occupancy;
+  logic [11:0]       stall_flag;
+  logic [11:0]       occupancy_flag;
+  logic [11:0]       port_stall;
+
+  // Registered arbitration taps, read by all monitors
+  logic [3:0][8:0]   ingress_tap_q;
+  logic [3:0]        head_valid_q;
+  logic [3:0][7:0]   head_mask_q;
+  logic [7:0]        credit_ok_q;
+
+  // Stall rules on the registered taps. A stall is a cycle in which a port
+  // has a flit waiting and no credit to send it (the producer stall of
+  // "Power Management of Voltage/Frequency Island-Based Systems Using
+  // Hardware-Based Methods", Choudhary and Marculescu, section IV-A). Each
+  // monitor counts stalls over a window, as the stall monitors of its
+  // section V-A do.
+  for (genvar port = 0; port < 4; port++) begin : gen_ingress_stall
+    assign head_valid_q[port] = ingress_tap_q[port][0];
+    assign head_mask_q[port]  = ingress_tap_q[port][8:1];
+    assign port_stall[port]   = head_valid_q[port] & ((head_mask_q[port] & credit_ok_q) == '0);
+  end
+
+  for (genvar unit = 0; unit < 8; unit++) begin : gen_egress_stall
+    logic [3:0] waiting;
+
+    for (genvar port = 0; port < 4; port++) begin : gen_port
+      assign waiting[port] = head_valid_q[port] & head_mask_q[port][unit];
+    end
+
+    assign port_stall[4 + unit] = (waiting != '0) & !credit_ok_q[unit];
+  end
+
+  for (genvar port = 0; port < 4; port++) begin : gen_ingress_monitor
+    mcb_monitor #(
+      .TAP_WIDTH       (9),
+      .OCCUPANCY_WIDTH (7),
+      .OCCUPANCY_LIMIT (64)
+    ) u_monitor (
+      .clk                 (core_clk),
+      .rst_n               (core_rst_n),
+      .scan_en             (scan_en),
+      .monitor_run         (monitor_run),
+      .window_first        (window_first),
+      .window_last         (window_last),
+      .window_latched      (window_latched),
+      .stall_threshold     (stall_threshold[port]),
+      .occupancy_threshold (occupancy_threshold[port]),
+      .tap                 ({head_mask[port], head_valid[port]}),
+      .tap_q               (ingress_tap_q[port]),
+      .occupancy           (held_count[port]),
+      .stall               (port_stall[port]),
+      .stall_count         (monitor_stall[port]),
+      .occupancy_sum       (monitor_occupancy[port]),
+      .stall_flag          (stall_flag[port]),
+      .occupancy_flag      (occupancy_flag[port]),
+      .pm_event            (pm_event[port])
+    );
+  end
+
+  for (genvar unit = 0; unit < 8; unit++) begin : gen_egress_monitor
+    mcb_monitor #(
+      .TAP_WIDTH       (1),
+      .OCCUPANCY_WIDTH (4),
+      .OCCUPANCY_LIMIT (15)
+    ) u_monitor (
+      .clk                 (core_clk),
+      .rst_n               (core_rst_n),
+      .scan_en             (scan_en),
+      .monitor_run         (monitor_run),
+      .window_first        (window_first),
+      .window_last         (window_last),
+      .window_latched      (window_latched),
+      .stall_threshold     (stall_threshold[4 + unit]),
+      .occupancy_threshold (occupancy_threshold[4 + unit]),
+      .tap                 (credit_ok[unit]),
+      .tap_q               (credit_ok_q[unit]),
+      .occupancy           (outstanding[unit]),
+      .stall               (port_stall[4 + unit]),
+      .stall_count         (monitor_stall[4 + unit]),
+      .occupancy_sum       (monitor_occupancy[4 + unit]),
+      .stall_flag          (stall_flag[4 + unit]),
+      .occupancy_flag      (occupancy_flag[4 + unit]),
+      .pm_event            (pm_event[4 + unit])
+    );
+  end
+`else
+  assign pm_event = '0;
+`endif
+
+  // --------------------------------------------------------------------------
   // Register file
   // --------------------------------------------------------------------------
 
@@ -450,6 +558,18 @@ module mcb #(
     .rsp_full        (response_full),
     .queue_depth     (queue_depth),
     .slot_count      (slot_count),
+`ifdef MCB_MONITORS
+    .monitor_run         (monitor_run),
+    .window_first        (window_first),
+    .window_last         (window_last),
+    .window_latched      (window_latched),
+    .stall_threshold     (stall_threshold),
+    .occupancy_threshold (occupancy_threshold),
+    .monitor_stall       (monitor_stall),
+    .monitor_occupancy   (monitor_occupancy),
+    .stall_flag          (stall_flag),
+    .occupancy_flag      (occupancy_flag),
+`endif
     .err_parity_in   (err_parity_in),
     .err_parity_buf  (err_parity_buf),
     .err_empty_mask  (err_empty_mask),
@@ -468,9 +588,5 @@ module mcb #(
 
   // Scan chains are stitched by the flow after placement.
   assign scan_out = '0;
-
-`ifndef MCB_MONITORS
-  assign pm_event = '0;
-`endif
 
 endmodule

@@ -53,9 +53,18 @@ module mcb_ahb_slave (
   assign transfer     = hsel & hready & ((htrans == NONSEQ) | (htrans == SEQ));
   assign word_address = haddr[11:2];
 
-  // Same map as the register file (0x000 to 0x010 and 0x040 to 0x064)
+  // Same map as the register file (0x000 to 0x010 and 0x040 to 0x064). The
+  // final revision adds 0x100, 0x104 and banks of twelve words at 0x140,
+  // 0x180, 0x1C0 and 0x200.
+`ifdef MCB_MONITORS
+  assign mapped = (word_address <= 10'h004)
+                | ((word_address[9:4] == 6'h01) & (word_address[3:0] <= 4'h9))
+                | (word_address[9:1] == 9'h020)
+                | ((word_address[9:4] >= 6'h05) & (word_address[9:4] <= 6'h08) & (word_address[3:0] <= 4'hB));
+`else
   assign mapped = (word_address <= 10'h004)
                 | ((word_address[9:4] == 6'h01) & (word_address[3:0] <= 4'h9));
+`endif
   assign reject = (hsize != WORD) | (haddr[1:0] != 2'b00) | !mapped | core_busy;
 
   assign address_open = (state == IDLE) | (state == ERROR_SECOND);

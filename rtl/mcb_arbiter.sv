@@ -16,10 +16,11 @@ module mcb_arbiter (
 
   input  logic [31:0]     queue_depth,
   input  logic [7:0]      unit_credit,
+  output logic [7:0]      credit_ok,
+  output logic [7:0][3:0] outstanding,
   output logic [7:0]      err_credit_over
 );
 
-  logic [7:0]      credit_ok;
   logic [7:0][3:0] unit_request;
   logic [7:0][3:0] unit_grant;
   logic [7:0]      unit_granted;
@@ -70,7 +71,6 @@ module mcb_arbiter (
   // Egress credit counters
   // --------------------------------------------------------------------------
 
-  logic [7:0][3:0] outstanding;
   logic [7:0][3:0] depth;
   logic [7:0]      credit_return;
   logic [7:0][3:0] after_return;

@@ -18,6 +18,7 @@ module mcb_ingress (
   output logic [7:0]   head_mask,
   input  logic [7:0]   grant,
   input  logic         pop,
+  output logic [6:0]   held_count,
 
   output logic [127:0] launch_data,
   output logic [15:0]  launch_be,
@@ -82,7 +83,6 @@ module mcb_ingress (
   logic       drop_empty;
   logic       drop_full;
   logic [6:0] write_pointer;
-  logic [6:0] held_count;
 
   assign mask_empty   = pin_header[7:0] == '0;
   // held_count never exceeds 64, so its top bit alone marks a full buffer

@@ -16,6 +16,18 @@ module mcb_regs #(
   input  logic        rsp_full,
   output logic [31:0] queue_depth,
   output logic [5:0]  slot_count,
+`ifdef MCB_MONITORS
+  output logic              monitor_run,
+  output logic              window_first,
+  output logic              window_last,
+  output logic              window_latched,
+  output logic [11:0][15:0] stall_threshold,
+  output logic [11:0][21:0] occupancy_threshold,
+  input  logic [11:0][15:0] monitor_stall,
+  input  logic [11:0][21:0] monitor_occupancy,
+  input  logic [11:0]       stall_flag,
+  input  logic [11:0]       occupancy_flag,
+`endif
   input  logic [3:0]  err_parity_in,
   input  logic [3:0]  err_parity_buf,
   input  logic [3:0]  err_empty_mask,
@@ -51,6 +63,17 @@ module mcb_regs #(
   localparam logic [31:0] DEPTH_RESET      = 32'h8888_8888;
   localparam logic [31:0] SLOTS_MAXIMUM    = 32'(BARRIER_SLOTS);
 
+`ifdef MCB_MONITORS
+  localparam logic [9:0]  ADDR_MON_WINDOW          = 10'h040;
+  localparam logic [9:0]  ADDR_MON_EVENT           = 10'h041;
+  localparam logic [5:0]  ADDR_MON_STALL_THRESHOLD = 6'h05;
+  localparam logic [5:0]  ADDR_MON_OCC_THRESHOLD   = 6'h06;
+  localparam logic [5:0]  ADDR_MON_STALL           = 6'h07;
+  localparam logic [5:0]  ADDR_MON_OCC             = 6'h08;
+
+  localparam int          MONITORS                 = 12;
+`endif
+
   // --------------------------------------------------------------------------
   // Request decode
   // --------------------------------------------------------------------------
@@ -84,7 +107,31 @@ module mcb_regs #(
   assign hit_slots  = address == ADDR_SLOT_COUNT;
   assign hit_status = address == ADDR_ERR_STATUS;
   assign hit_count  = (address[9:4] == ADDR_ERR_COUNT) && (count_index < 4'(CLASSES));
+
+`ifdef MCB_MONITORS
+  logic [3:0] monitor_index;
+  logic       index_mapped;
+  logic       hit_window;
+  logic       hit_event;
+  logic       hit_stall_threshold;
+  logic       hit_occupancy_threshold;
+  logic       hit_stall;
+  logic       hit_occupancy;
+
+  assign monitor_index           = address[3:0];
+  assign index_mapped            = monitor_index < 4'(MONITORS);
+  assign hit_window              = address == ADDR_MON_WINDOW;
+  assign hit_event               = address == ADDR_MON_EVENT;
+  assign hit_stall_threshold     = (address[9:4] == ADDR_MON_STALL_THRESHOLD) && index_mapped;
+  assign hit_occupancy_threshold = (address[9:4] == ADDR_MON_OCC_THRESHOLD) && index_mapped;
+  assign hit_stall               = (address[9:4] == ADDR_MON_STALL) && index_mapped;
+  assign hit_occupancy           = (address[9:4] == ADDR_MON_OCC) && index_mapped;
+  assign mapped                  = hit_id | hit_params | hit_depth | hit_slots | hit_status | hit_count
+                                 | hit_window | hit_event | hit_stall_threshold | hit_occupancy_threshold
+                                 | hit_stall | hit_occupancy;
+`else
   assign mapped     = hit_id | hit_params | hit_depth | hit_slots | hit_status | hit_count;
+`endif
 
   // Field checks
   logic depth_valid;
@@ -142,6 +189,136 @@ module mcb_regs #(
       end
     end
   end
+
+`ifdef MCB_MONITORS
+  // --------------------------------------------------------------------------
+  // Monitor window and thresholds
+  // --------------------------------------------------------------------------
+
+  // Each register has a clock gate of its own, so the flops load wdata
+  // directly and need no hold select.
+  logic        window_write;
+  logic        window_length_clk;
+  logic [15:0] window_length;
+
+  assign window_write = write_ok & hit_window;
+
+  mcb_clock_gate u_window_length_gate (
+    .clk         (clk),
+    .enable      (window_write | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (window_length_clk)
+  );
+
+  always_ff @(posedge window_length_clk) begin
+    if (!rst_n) begin
+      window_length <= '0;
+    end else begin
+      window_length <= wdata[15:0];
+    end
+  end
+
+  for (genvar p = 0; p < MONITORS; p++) begin : gen_threshold
+    logic        stall_write;
+    logic        occupancy_write;
+    logic        stall_clk;
+    logic        occupancy_clk;
+    logic [15:0] stored_stall;
+    logic [21:0] stored_occupancy;
+
+    assign stall_write     = write_ok & hit_stall_threshold & (monitor_index == 4'(p));
+    assign occupancy_write = write_ok & hit_occupancy_threshold & (monitor_index == 4'(p));
+
+    mcb_clock_gate u_stall_gate (
+      .clk         (clk),
+      .enable      (stall_write | !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (stall_clk)
+    );
+
+    mcb_clock_gate u_occupancy_gate (
+      .clk         (clk),
+      .enable      (occupancy_write | !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (occupancy_clk)
+    );
+
+    always_ff @(posedge stall_clk) begin
+      if (!rst_n) begin
+        stored_stall <= '0;
+      end else begin
+        stored_stall <= wdata[15:0];
+      end
+    end
+
+    always_ff @(posedge occupancy_clk) begin
+      if (!rst_n) begin
+        stored_occupancy <= '0;
+      end else begin
+        stored_occupancy <= wdata[21:0];
+      end
+    end
+
+    assign stall_threshold[p]     = stored_stall;
+    assign occupancy_threshold[p] = stored_occupancy;
+  end
+
+  // --------------------------------------------------------------------------
+  // Monitor window sequencer
+  // --------------------------------------------------------------------------
+
+  // A write spends one priming cycle so that the monitors' tap registers,
+  // which are clock-gated while the monitors are stopped, hold current
+  // values when the first window cycle is counted.
+  logic        window_clk;
+  logic        window_prime;
+  logic        window_reload;
+  logic [15:0] window_count;
+
+  assign window_reload = window_prime | window_last;
+
+  mcb_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (monitor_run | window_write | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    if (!rst_n) begin
+      monitor_run  <= 1'b0;
+      window_prime <= 1'b0;
+      window_first <= 1'b0;
+      window_last  <= 1'b0;
+      window_count <= '0;
+    end else if (window_write) begin
+      monitor_run  <= wdata[15:0] != '0;
+      window_prime <= wdata[15:0] != '0;
+      window_first <= 1'b0;
+      window_last  <= 1'b0;
+    end else begin
+      window_prime <= 1'b0;
+      window_first <= window_reload;
+      if (window_reload) begin
+        window_count <= window_length - 16'd1;
+        window_last  <= window_length == 16'd1;
+      end else begin
+        window_count <= window_count - 16'd1;
+        window_last  <= window_count == 16'd1;
+      end
+    end
+  end
+
+  // A write of 0 at a latch edge stops the window clock, so the pulse that
+  // follows the latch is registered on the free-running clock.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_latched <= 1'b0;
+    end else begin
+      window_latched <= window_last;
+    end
+  end
+`endif
 
   // --------------------------------------------------------------------------
   // Error input register
@@ -270,6 +447,30 @@ module mcb_regs #(
         read_value = {16'h0000, count[k]};
       end
     end
+`ifdef MCB_MONITORS
+    if (hit_window) begin
+      read_value = {16'h0000, window_length};
+    end
+    if (hit_event) begin
+      read_value = {4'h0, occupancy_flag, 4'h0, stall_flag};
+    end
+    for (int p = 0; p < MONITORS; p++) begin
+      if (monitor_index == 4'(p)) begin
+        if (hit_stall_threshold) begin
+          read_value = {16'h0000, stall_threshold[p]};
+        end
+        if (hit_occupancy_threshold) begin
+          read_value = {10'h000, occupancy_threshold[p]};
+        end
+        if (hit_stall) begin
+          read_value = {16'h0000, monitor_stall[p]};
+        end
+        if (hit_occupancy) begin
+          read_value = {10'h000, monitor_occupancy[p]};
+        end
+      end
+    end
+`endif
   end
 
   assign rsp_data = {error, (write | error) ? 32'h0000_0000 : read_value};
