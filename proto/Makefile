@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 BUILD   := ../build/proto
-MODELS  := barrier arbiter
+MODELS  := barrier arbiter handshake
 THREADS ?= 4
 TIMEOUT ?= 300
 CFLAGS  := -std=gnu11 -O2 -mcx16

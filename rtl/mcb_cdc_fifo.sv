@@ -60,20 +60,17 @@ module mcb_cdc_fifo #(
     REARM   = 3'b110
   } handshake_t;
 
-  // A local reset clears this side's synchronizers, so the acknowledge reads
-  // 0 until they have refilled. Only a settled 0 counts as the peer's release.
   function automatic handshake_t handshake_next(
     input handshake_t state,
     input logic       pin,
-    input logic       acknowledge,
-    input logic       settled
+    input logic       acknowledge
   );
     case (state)
       IDLE:    return pin ? REQUEST : IDLE;
       REQUEST: return acknowledge ? ACKED : REQUEST;
       ACKED:   return pin ? ACKED : RELEASE;
-      RELEASE: return pin ? REARM : (settled && !acknowledge) ? IDLE : RELEASE;
-      REARM:   return (!pin && settled && !acknowledge) ? REQUEST : REARM;
+      RELEASE: return pin ? REARM : acknowledge ? RELEASE : IDLE;
+      REARM:   return (!pin && !acknowledge) ? REQUEST : REARM;
       default: return REQUEST;
     endcase
   endfunction
@@ -88,7 +85,6 @@ module mcb_cdc_fifo #(
   handshake_t         write_state;
   handshake_t         write_state_next;
   logic               write_acknowledge;
-  logic [STAGES-1:0]  write_settle;
   logic               write_hold;
   logic               read_request_sync;
   logic               read_acknowledge_sync;
@@ -104,9 +100,14 @@ module mcb_cdc_fifo #(
 
   assign write_pin = !write_rst_n;
 
+  // The handshake's own registers and synchronizers ignore the local reset,
+  // so each acknowledge is always a delayed copy of the request it answers.
+  // Cleared by a reset in mid-handshake, an acknowledge that had not yet
+  // risen looked like one that had fallen, and close resets paired a
+  // request with the answer to an earlier one.
   mcb_sync #(.WIDTH(2), .STAGES(STAGES)) u_write_handshake_sync (
     .clk   (write_clk),
-    .rst_n (write_rst_n),
+    .rst_n (1'b1),
     .d     ({read_state[0], read_acknowledge}),
     .q     ({read_request_sync, read_acknowledge_sync})
   );
@@ -118,20 +119,18 @@ module mcb_cdc_fifo #(
     .q     (read_gray_sync)
   );
 
-  assign write_state_next = handshake_next(write_state, write_pin, read_acknowledge_sync, write_settle[STAGES-1]);
+  assign write_state_next = handshake_next(write_state, write_pin, read_acknowledge_sync);
 
   // The state takes the reset pin as an input and has no reset value, since a
-  // reset during RELEASE must still wait for the acknowledge to fall.
+  // reset during RELEASE must still wait for the acknowledge to fall. Held
+  // resets at power-up bring every code to ACKED or REARM.
   always_ff @(posedge write_clk) begin
-    write_state <= write_state_next;
+    write_state       <= write_state_next;
+    write_acknowledge <= read_request_sync;
     if (write_pin) begin
-      write_acknowledge <= 1'b0;
-      write_settle      <= '0;
-      write_hold        <= 1'b1;
+      write_hold <= 1'b1;
     end else begin
-      write_acknowledge <= read_request_sync;
-      write_settle      <= {write_settle[STAGES-2:0], 1'b1};
-      write_hold        <= (write_state_next != IDLE) | read_request_sync;
+      write_hold <= (write_state_next != IDLE) | read_request_sync;
     end
   end
 
@@ -165,7 +164,6 @@ module mcb_cdc_fifo #(
 
   logic               read_pin;
   handshake_t         read_state_next;
-  logic [STAGES-1:0]  read_settle;
   logic               read_hold;
   logic               write_request_sync;
   logic               write_acknowledge_sync;
@@ -178,7 +176,7 @@ module mcb_cdc_fifo #(
 
   mcb_sync #(.WIDTH(2), .STAGES(STAGES)) u_read_handshake_sync (
     .clk   (read_clk),
-    .rst_n (read_rst_n),
+    .rst_n (1'b1),
     .d     ({write_state[0], write_acknowledge}),
     .q     ({write_request_sync, write_acknowledge_sync})
   );
@@ -190,18 +188,15 @@ module mcb_cdc_fifo #(
     .q     (write_gray_sync)
   );
 
-  assign read_state_next = handshake_next(read_state, read_pin, write_acknowledge_sync, read_settle[STAGES-1]);
+  assign read_state_next = handshake_next(read_state, read_pin, write_acknowledge_sync);
 
   always_ff @(posedge read_clk) begin
-    read_state <= read_state_next;
+    read_state       <= read_state_next;
+    read_acknowledge <= write_request_sync;
     if (read_pin) begin
-      read_acknowledge <= 1'b0;
-      read_settle      <= '0;
-      read_hold        <= 1'b1;
+      read_hold <= 1'b1;
     end else begin
-      read_acknowledge <= write_request_sync;
-      read_settle      <= {read_settle[STAGES-2:0], 1'b1};
-      read_hold        <= (read_state_next != IDLE) | write_request_sync;
+      read_hold <= (read_state_next != IDLE) | write_request_sync;
     end
   end
 
