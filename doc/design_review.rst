@@ -67,8 +67,9 @@ command, the project's own checks and the protocol models (``make model``).
      - Each FIFO half passes its reset to the other by request and acknowledge, and neither half
        leaves reset until both have been reset. The slave answers ERROR until the handshake ends.
      - test=resets, with one-cycle resets of each domain in mid-traffic and AHB-Lite accesses
-       before, during and right after them, and sign-off crossings. The handshake has random
-       simulation only, and its model check was not done.
+       before, during and right after them, sign-off crossings, ``make check-cdc`` with
+       synchronizers that resolve late at random (R18), and ``make model`` (handshake model, which
+       found R21).
    * - R6
      - Static IR drop judged at the typical corner although the targets hold at SS. 3% of 0.63 V is
        18.9 mV against 21 mV at 0.7 V, each macro draws 11% more current, and leakage at SS and 100 C
@@ -100,7 +101,7 @@ command, the project's own checks and the protocol models (``make model``).
        gets its completion. An arm of zero bytes never completes.
      - medium
      - The two are merged, so the slot is armed with the arm's bytes less the flit's. An arm of zero
-       bytes is an error and completes nothing.
+       bytes is an error and completes nothing. The merge is by the cycle at the unit pins (R17).
      - test=barrier, ``make model`` (barrier model, which caught the fault when planted)
    * - R10
      - A credit pulse beyond a unit's depth cannot be detected with receiver-initialized credits. A
@@ -162,16 +163,17 @@ below after the review. Each changed the specification and not the hardware.
        to 4.
      - test=credits, rates at depths 1 to 15 against D / (u + 4) for u of 1 and 3
    * - R15
-     - Early re-arm of a barrier slot. The count reaches 0 at the end of the cycle of the last flit,
-       and the completion is visible two cycles later. An arm driven in the cycle of the last flit
-       or in the next cycle finds the slot idle and is taken without ARM_BUSY, and the unit can
-       take the old completion for the new arm.
+     - Early re-arm of a barrier slot. The count reaches 0 at the end of the cycle after the last
+       flit, and the completion is visible two cycles later. An arm driven in either of the two
+       cycles after the last flit finds the slot idle and is taken without ARM_BUSY, and the unit
+       can take the old completion for the new arm. Before the change of R17, the window was the
+       cycle of the last flit and the next one.
      - medium
      - Specified, not detected. A unit must wait for ``cu_<j>_done_valid`` of a slot before it
        arms the slot again.
-     - test=barrier (re-arm in the cycle of the last flit). The barrier model found the case but
-       does not drive it, and the re-arm in the cycle after the last flit has no directed bench
-       case, which is open.
+     - test=barrier (arms in the cycle of the last flit and in each of the two cycles after it, on
+       three units and in the sweep of every slot). The barrier model checks the ARM_BUSY case in
+       the cycle of the last flit but does not drive the two later arms, which it cannot flag.
    * - R16
      - No priority between the errors of one request. A zero-byte arm of an armed or out-of-range
        slot met two conditions, and the barrier model failed on it.
@@ -179,3 +181,92 @@ below after the review. Each changed the specification and not the hardware.
      - One error for each request, in the order SLOT_RANGE, ARM_ZERO, ARM_BUSY for an arm and
        SLOT_RANGE, NOT_ARMED, UNDERFLOW for a flit.
      - test=barrier (case added after run R1, no sign-off result yet), ``make model``
+
+3 Findings of Later Changes
+===========================
+
+The cases below were worked through after the first sign-off runs, in the barrier, the
+clock-crossing FIFOs and the monitors of the final revision. R21 was found by the handshake model
+of the Iller-MCB Block Specification, section 10.3. Each is reviewed in the same way as the findings
+above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 27 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R17
+     - An arm and a flit of one slot in the same cycle are to be merged, and a unit sees that cycle
+       at its pins. The arm is applied one edge after its pin register takes it, while the flit was
+       counted at the edge that ends its visible cycle, so the RTL merged an arm with the flit of the
+       next cycle. A unit that arms a slot for 64 bytes in the cycle of the first of four 16-byte
+       flits gets NOT_ARMED for that flit, and the slot is left waiting for 16 bytes that never
+       come.
+     - medium
+     - The flit is registered once more in the barrier, beside the arm pin register, so the two are
+       applied at one edge and merged by the cycle at the pins. The completion is visible 3 cycles
+       after the last flit against the limit of 4, flit errors reach ERR_STATUS one cycle later, and
+       a unit may arm a slot as late as the cycle of its first flit.
+     - test=barrier (arm and first flit in one cycle, arm one cycle late, passed in the testbench
+       with no sign-off result yet), ``make model`` (barrier model, in which the old timing fails
+       the error prediction)
+   * - R18
+     - A one-cycle reset of one domain that clears its own half's pointer at once. After a one-cycle
+       core reset the write pointer of the response FIFO returns to 0 while the read half in the
+       fabric domain still holds 3 and has not yet seen the reset request. The pointers differ, and
+       the read half returns a stale word as the response of a waiting read.
+     - high
+     - None needed in the RTL. Each half already returns its pointer to 0 only while the other half
+       is known to be held, because it has acknowledged the request or is itself requesting. The
+       testbench crossed every synchronizer with a fixed delay, so a check was added that delays
+       each synchronizer bit by a random extra cycle and lets pointers and requests cross in other
+       orders.
+     - ``make check-cdc`` (test=resets, test=ahb and test=random with eight seeds, 24 of 24 runs
+       passed before the change of R21), ``make check-cdc-case`` (the copy that clears at once
+       failed 7 of the 24 runs, and also fails test=resets with plain synchronizers),
+       ``make model`` (handshake model, which catches the same copy)
+   * - R19
+     - A flit with more bytes than its slot's remaining count raises UNDERFLOW and is not applied.
+       The slot keeps its old count, the bytes it waits for have already arrived, and it counts
+       forever. A slot armed with 24 bytes that receives two 16-byte flits is left at 8, never
+       completes, and every new arm of it raises ARM_BUSY.
+     - medium
+     - The count ends at 0, the slot is disarmed and completes, and UNDERFLOW is recorded. A flit
+       merged with a smaller arm is handled in the same way.
+     - test=barrier (slot armed with 24 and two 16-byte flits, merge above the arm, passed in the
+       testbench with no sign-off result yet), ``make model`` (barrier model, in which the old rule
+       fails the count check)
+   * - R20
+     - The plan gave each port one event pin and one threshold for two values and raised an event
+       when the latched value crosses the threshold, with the direction and the value compared
+       left open. The two values do not share a scale. At a window of 1,000 cycles a threshold of
+       500 meant for half a window of stalls is reached by the occupancy sum of any ingress port
+       that holds one entry on average, and the pulse does not tell which value caused it. Under a
+       crossing rule a power manager that misses the one pulse sees nothing more while the port
+       stays stalled.
+     - medium
+     - Two thresholds for each port, each disabled by 0, and a level rule at every window end. The
+       port pulses ``pm_event[p]`` at the end of each window in which either value is at or above
+       its threshold, and MON_EVENT holds both flags of every port for the last window.
+     - test=monitors (final revision, exact counts, events at and around the thresholds, reads at
+       window ends, rewrite, stop, resets and the maxima), and pm_event checked in every cycle of
+       the other eleven runs. All twelve runs passed in the testbench, with no sign-off result
+       yet.
+   * - R21
+     - Resets close together on both sides of a clock-crossing FIFO, two pulses in one domain and
+       one or two in the other within one handshake. A local reset cleared the acknowledge flop and
+       the handshake synchronizers, so a half in its release states took an acknowledge that had
+       not yet risen for one that had fallen. Its next request took the acknowledge of the earlier
+       one, the half left its hold, and the other half cleared its pointer while the first ran. The
+       reader then took a word that was never written, also at the block's clock ratio.
+     - high
+     - The acknowledge flop and the synchronizers of the request and acknowledge lines are kept out
+       of the local reset, so each acknowledge is a delayed copy of the request it answers, and the
+       settle counters are removed. Both reset pins must be held together for at least 8 ``hclk``
+       cycles at power-up.
+     - ``make model`` (handshake model, which fails on the first RTL and passes on the changed
+       one). No directed testbench case yet, which is open.

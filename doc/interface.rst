@@ -9,8 +9,9 @@ Iller-MCB takes L2 fill flits on four ingress links and delivers each one to the
 its destination mask names, over eight egress links. Each compute unit also arms barrier slots on
 its pins and receives a completion when the bytes it expects have been delivered. Both kinds of link
 run on credits in the core clock domain. Configuration and error status are reached over AHB-Lite in
-the fabric clock domain. This document specifies what is seen at the ports and in the registers. The
-architecture behind it is given in the Iller-MCB Block Specification.
+the fabric clock domain. The final revision also counts credit stalls and occupancy at each port and
+signals the cluster power manager on event pins. This document specifies what is seen at the ports
+and in the registers. The architecture behind it is given in the Iller-MCB Block Specification.
 
 2 Conventions
 =============
@@ -110,13 +111,15 @@ Port           Width  Dir  Clock   Edge   Meaning
 3.5 Power-Manager Events
 ------------------------
 
-The event pins are listed below. The base revision ties them to 0. The final revision pulses
-``pm_event[p]`` for one core cycle when port p's monitor crosses its threshold.
+The event pins are listed below. The base revision ties them to 0, and they never pulse. In the
+final revision they are driven from flops, and ``pm_event[p]`` is set for one core cycle at the end
+of each monitor window in which the stall count or the occupancy sum of port p is at or above its
+threshold (section 13.3).
 
 ============  =====  ===  =====  =====  ======================================================
 Port          Width  Dir  Clock  Edge   Meaning
 ============  =====  ===  =====  =====  ======================================================
-``pm_event``  12     out  core   north  Monitor events of ports 0 to 11, tied to 0 in the base
+``pm_event``  12     out  core   north  Monitor events of ports 0 to 11, 0 in the base
 ============  =====  ===  =====  =====  ======================================================
 
 4 Flit Format
@@ -235,12 +238,17 @@ use. A slot is either idle or armed with a remaining byte count. A unit arms a s
 ``cu_<j>_arm_valid`` with the slot and a byte count above 0 for one cycle. An arm driven in cycle n
 is applied at the end of cycle n+1.
 
-Each flit delivered to the unit counts down the slot in its header by its byte count, at the end of
-the cycle in which it is visible on the unit pins. When the count reaches 0 the slot is disarmed and
-``cu_<j>_done_valid`` is set for one cycle with the slot in ``cu_<j>_done_slot``. A flit visible in
-cycle v that completes its slot gives a completion visible in cycle v+2. The limit is 4. A unit has
-at most one completion per cycle. A unit arms a slot again only after it has seen the completion of
-the slot (section 7.3).
+Each flit delivered to the unit counts down the slot in its header by its byte count. A flit visible
+on the unit pins in cycle v is applied at the end of cycle v+1, at the same edge as an arm driven in
+cycle v. The flit is registered once more inside the block for this purpose, as the arm is at its
+pin register, so an arm and a flit meet when they are in one cycle at the unit pins. Such a pair is
+merged (section 12). Flits to one slot in consecutive cycles are counted one after the other
+without a stall.
+
+When the count reaches 0 the slot is disarmed and ``cu_<j>_done_valid`` is set for one cycle with
+the slot in ``cu_<j>_done_slot``. A flit visible in cycle v that completes its slot gives a
+completion visible in cycle v+3. The limit is 4. A unit has at most one completion per cycle. A unit
+arms a slot again only after it has seen the completion of the slot (section 7.3).
 
 7.2 Outcomes
 ------------
@@ -248,15 +256,21 @@ the slot (section 7.3).
 A flit visible on the unit pins in cycle v is handled by the first matching row below. The flit is
 delivered in all cases.
 
-=======================================  ==============================================
-Condition at the end of cycle v          Outcome
-=======================================  ==============================================
+=======================================  ================================================
+Condition at the end of cycle v+1        Outcome
+=======================================  ================================================
 Slot at or above SLOT_COUNT              SLOT_RANGE, no slot changes
 Slot not armed                           NOT_ARMED
-Byte count above the remaining count     UNDERFLOW, the count is not applied
+Byte count above the remaining count     UNDERFLOW, slot disarmed, completion visible in
+                                         cycle v+3
+Byte count equal to the remaining count  Slot disarmed, completion visible in cycle v+3
 Byte count below the remaining count     Remaining count lowered by the byte count
-Byte count equal to the remaining count  Slot disarmed, completion visible in cycle v+2
-=======================================  ==============================================
+=======================================  ================================================
+
+A count never falls below 0. A flit with more bytes than its slot expects ends the count at 0 and
+completes the slot, so the unit still receives its completion, and the error is recorded as
+UNDERFLOW. A flit with no byte enable set counts 0 bytes. It leaves a counting slot as it is and
+raises no error, and it raises NOT_ARMED or SLOT_RANGE like any other flit.
 
 An arm driven in cycle n is handled by the first matching row below.
 
@@ -283,15 +297,17 @@ A compute unit must keep to the rules below.
 ===========================================  ===================================================
 Rule                                         Reason
 ===========================================  ===================================================
-Drive the arm of a slot no later than the    A flit visible in the cycle of the arm is counted
-cycle before its first flit is visible on    before the arm is applied and raises NOT_ARMED
-the unit pins
-Drive a new arm of a slot only after         The count reaches 0 at the end of the cycle of the
-``cu_<j>_done_valid`` has been seen for it   last flit, two cycles before the completion is
-                                             visible. An arm driven in the cycle of the last
-                                             flit or in the next cycle is taken as a new arm
-                                             without ARM_BUSY, and the completion that follows
-                                             belongs to the earlier arm
+Drive the arm of a slot no later than the    A flit visible before the cycle of the arm is
+cycle in which its first flit is visible on  counted before the arm is applied and raises
+the unit pins                                NOT_ARMED
+Drive a new arm of a slot only after         The count reaches 0 at the end of the cycle after
+``cu_<j>_done_valid`` has been seen for it   the flit that completes the slot, two cycles before
+                                             the completion is visible. An arm driven in either
+                                             of the two cycles after that flit is taken as a
+                                             new arm without ARM_BUSY, and the completion that
+                                             follows belongs to the earlier arm. This holds
+                                             also for a merge that completes at once and for a
+                                             flit that ends in UNDERFLOW
 Return one credit for each flit taken        An extra pulse is detected (CREDIT_OVER) only
                                              while no flit is outstanding, and otherwise lets
                                              the block overrun the unit's queue
@@ -345,25 +361,39 @@ wait state, the first cycle of the ERROR response, and an IDLE or BUSY transfer 
 9.1 Register Map
 ----------------
 
-The registers are listed below by byte address. All other addresses are unmapped and answered with
-ERROR. Reserved bits read as 0 and ignore writes.
+The registers are listed below by byte address. The monitor registers from 0x100 on exist in the
+final revision only, and the base answers their addresses with ERROR. All other addresses are
+unmapped and answered with ERROR in both revisions. Reserved bits read as 0 and ignore writes.
 
-==========  ===========  =========  =================  ===============================
-Address     Name         Access     Reset value        Content
-==========  ===========  =========  =================  ===============================
-0x000       ID           RO         0x4D43_4200 base,  Revision in bits 7:0
-                                    0x4D43_4201 final
-0x004       PARAMS       RO         0x0000_8410        Slots, ports and units
-                                    at 16 slots
-0x008       QUEUE_DEPTH  RW         0x8888_8888        Queue depth of each unit
-0x00C       SLOT_COUNT   RW         BARRIER_SLOTS      Configured slots of all units
-0x010       ERR_STATUS   W1C        0                  Sticky bit for each error class
-0x040 + 4k  ERR_COUNT_k  RO, write  0                  Events of class k, k = 0 to 9
-                         clears
-==========  ===========  =========  =================  ===============================
+==========  =====================  =========  =================  ===================================
+Address     Name                   Access     Reset value        Content
+==========  =====================  =========  =================  ===================================
+0x000       ID                     RO         0x4D43_4200 base,  Revision in bits 7:0
+                                              0x4D43_4201 final
+0x004       PARAMS                 RO         0x0000_8418        Slots, ports and units
+                                              at 24 slots
+0x008       QUEUE_DEPTH            RW         0x8888_8888        Queue depth of each unit
+0x00C       SLOT_COUNT             RW         BARRIER_SLOTS      Configured slots of all units
+0x010       ERR_STATUS             W1C        0                  Sticky bit for each error class
+0x040 + 4k  ERR_COUNT_k            RO, write  0                  Events of class k, k = 0 to 9
+                                   clears
+0x100       MON_WINDOW             RW         0                  Window length, final only
+0x104       MON_EVENT              RO         0                  Event flags of the last window,
+                                                                 final only
+0x140 + 4p  MON_STALL_THRESHOLD_p  RW         0                  Stall threshold of port p, final
+                                                                 only
+0x180 + 4p  MON_OCC_THRESHOLD_p    RW         0                  Occupancy threshold of port p,
+                                                                 final only
+0x1C0 + 4p  MON_STALL_p            RO         0                  Stall cycles of port p in the last
+                                                                 window, final only
+0x200 + 4p  MON_OCC_p              RO         0                  Occupancy sum of port p over the
+                                                                 last window, final only
+==========  =====================  =========  =================  ===================================
 
-A write to ID or PARAMS is answered OKAY and changes nothing. A write to ERR_COUNT_k clears it,
-whatever the data. A read has no side effect.
+The monitor port p runs from 0 to 11 (section 13.1). The addresses of p from 12 to 15 in each bank of
+monitor registers are unmapped. A write to ID, PARAMS, MON_EVENT, MON_STALL_p or MON_OCC_p is
+answered OKAY and changes nothing. A write to ERR_COUNT_k clears it, whatever the data. A read has no
+side effect.
 
 9.2 Fields
 ----------
@@ -404,27 +434,47 @@ with an event of its class. Writing 1 to a bit clears it and writing 0 leaves it
 the number of class k events in bits 15:0 and saturates at 0xFFFF. A cycle in which n sources of the
 class pulse adds n.
 
+9.3 Monitor Fields
+------------------
+
+The monitor registers of the final revision hold the fields below. MON_WINDOW and the thresholds
+take any value, and a write to them is never answered with ERROR.
+
+=====================  ======  ==========================================================
+Register               Bits    Field
+=====================  ======  ==========================================================
+MON_WINDOW             15:0    Window length W in core cycles, 0 stops the monitors
+MON_EVENT              11:0    Stall flag of port p in bit p
+MON_EVENT              27:16   Occupancy flag of port p in bit 16 + p
+MON_STALL_THRESHOLD_p  15:0    Stall threshold, 0 disables the stall flag
+MON_OCC_THRESHOLD_p    21:0    Occupancy threshold, 0 disables the occupancy flag
+MON_STALL_p            15:0    Stall cycles in the last complete window
+MON_OCC_p              21:0    Sum of the occupancy over the last complete window
+=====================  ======  ==========================================================
+
+All other bits of these registers are reserved. Every field resets to 0 on a core reset.
+
 10 Errors
 =========
 
 Errors do not stop traffic. Each error class has a status bit, a counter and a number of sources
 that can pulse in one cycle, as listed below.
 
-===  ===========  =====================================  ========================  =======
-Bit  Class        Event                                  Flit or request           Sources
-===  ===========  =====================================  ========================  =======
-0    PARITY_IN    Parity mismatch at the ingress pins    Handled as usual          4
-1    PARITY_BUF   Parity mismatch at the buffer output   Delivered unchanged       4
-2    EMPTY_MASK   Flit with a mask of 0                  Dropped, credit returned  4
-3    NO_CREDIT    Flit while 64 entries are held         Dropped, no credit        4
-4    SLOT_RANGE   Arm or flit to a slot at or above      Arm dropped, flit         16
+===  ===========  =====================================  ==========================  =======
+Bit  Class        Event                                  Flit or request             Sources
+===  ===========  =====================================  ==========================  =======
+0    PARITY_IN    Parity mismatch at the ingress pins    Handled as usual            4
+1    PARITY_BUF   Parity mismatch at the buffer output   Delivered unchanged         4
+2    EMPTY_MASK   Flit with a mask of 0                  Dropped, credit returned    4
+3    NO_CREDIT    Flit while 64 entries are held         Dropped, no credit          4
+4    SLOT_RANGE   Arm or flit to a slot at or above      Arm dropped, flit           16
                   SLOT_COUNT                             delivered
-5    NOT_ARMED    Flit to a slot that is not armed       Delivered                 8
-6    UNDERFLOW    Byte count above the remaining count   Delivered, not counted    8
-7    ARM_BUSY     Arm of a slot that is armed            Arm dropped               8
-8    ARM_ZERO     Arm of 0 bytes                         Arm dropped               8
-9    CREDIT_OVER  Credit pulse with no flit outstanding  Pulse dropped             8
-===  ===========  =====================================  ========================  =======
+5    NOT_ARMED    Flit to a slot that is not armed       Delivered                   8
+6    UNDERFLOW    Byte count above the remaining count   Delivered, slot completed   8
+7    ARM_BUSY     Arm of a slot that is armed            Arm dropped                 8
+8    ARM_ZERO     Arm of 0 bytes                         Arm dropped                 8
+9    CREDIT_OVER  Credit pulse with no flit outstanding  Pulse dropped               8
+===  ===========  =====================================  ==========================  =======
 
 A SLOT_RANGE source pulses for an arm (sources 0 to 7, one for each unit) and for a flit (sources 8
 to 15). A request that meets several conditions raises only the first class in the order below.
@@ -445,7 +495,7 @@ Class                                    In ERR_STATUS and ERR_COUNT_k by
 =======================================  =====================================================
 PARITY_IN, EMPTY_MASK, NO_CREDIT         Cycle 4, for a flit driven in cycle 0
 PARITY_BUF                               The cycle after the first copy of the flit is visible
-SLOT_RANGE, NOT_ARMED, UNDERFLOW (flit)  Cycle v+3, for a flit visible in cycle v
+SLOT_RANGE, NOT_ARMED, UNDERFLOW (flit)  Cycle v+4, for a flit visible in cycle v
 SLOT_RANGE, ARM_BUSY, ARM_ZERO (arm)     Cycle n+4, for an arm driven in cycle n
 CREDIT_OVER                              Cycle t+4, for a pulse driven in cycle t
 =======================================  =====================================================
@@ -459,17 +509,18 @@ CREDIT_OVER                              Cycle t+4, for a pulse driven in cycle 
 ``core_rst_n`` is the cluster reset, and the L2 senders and the compute units are reset with it. The
 core-domain outputs are 0 from the first edge at which ``core_rst_n`` is sampled low, and no input
 is taken at that edge. The reset clears the buffers, head queues, launch and pin registers,
-outstanding counts, arbiter pointers, barrier slots and all registers. Flits and completions in
-flight are lost and no credit is returned for them. An AHB-Lite access at that time ends in ERROR
-(section 11.3), and a write that reached the register file before the reset is cleared by it. Each
-port takes a transfer in the first cycle after the reset.
+outstanding counts, arbiter pointers, barrier slots, monitors and all registers. Flits and
+completions in flight are lost and no credit is returned for them. An AHB-Lite access at that time
+ends in ERROR (section 11.3), and a write that reached the register file before the reset is cleared
+by it. Each port takes a transfer in the first cycle after the reset.
 
 11.2 Fabric Reset
 -----------------
 
 A fabric reset alone clears the AHB slave and both halves of the two clock-crossing FIFOs. Traffic,
-barrier slots and registers are not touched. A write that the master issued before the reset either
-reaches the register file and is applied or is lost whole, and which of the two happens is free.
+barrier slots, monitors and registers are not touched. A write that the master issued before the
+reset either reaches the register file and is applied or is lost whole, and which of the two happens
+is free.
 
 11.3 Reset Handshake
 --------------------
@@ -477,7 +528,13 @@ reaches the register file and is applied or is lost whole, and which of the two 
 After a reset of either domain the two clock-crossing FIFOs run a reset handshake between their
 halves (Iller-MCB Block Specification, section 4.3). The slave answers ERROR while the handshake of
 the request FIFO runs, in the window given below in ``hclk`` edges and cycles. The ranges come from
-the phase between the two clocks.
+the phase between the two clocks, with synchronizers that resolve in their first cycle. A
+synchronizer flop that resolves one cycle late, as metastability can cause, delays the close of a
+window, and the window can then last up to three ``hclk`` cycles longer.
+
+At power-up both reset pins must be asserted together, with both clocks running, for at least 8
+``hclk`` cycles before either is released, so that the handshake settles (Iller-MCB Block
+Specification, section 4.3).
 
 =======================================  ==================================================
 Reset                                    ERROR window
@@ -524,34 +581,37 @@ Unit credit in the first cycle after ``hresetn`` rises  Counted as usual, traffi
 12 Requests that Meet
 =====================
 
-Where two requests reach one slot, unit, counter or register at one edge, the outcome is as below.
-Cycles are numbered at the unit pins as in section 7.
+Where two requests reach one slot, unit, counter or register at one edge, or in cycles close
+enough to interact, the outcome is as below. Cycles are numbered at the unit pins as in section 7,
+and monitor windows as in section 13.
 
 ====================================================  ===================================================
 Requests that meet                                    Outcome
 ====================================================  ===================================================
-Arm driven in cycle n and flit visible in cycle n+1,  Merged, slot armed with A - b, no error
+Arm driven in cycle n and flit visible in cycle n,    Merged, slot armed with A - b, no error
 one slot, slot not armed, arm bytes A above
 flit bytes b
 The same with b equal to A                            Merged, completion visible in cycle n+3, slot
                                                       left disarmed, no error
-The same with b above A                               UNDERFLOW for the flit, slot armed with A
+The same with b above A                               UNDERFLOW for the flit, completion visible in
+                                                      cycle n+3, slot left disarmed
 The same with A equal to 0                            ARM_ZERO for the arm, NOT_ARMED for the flit,
                                                       slot left disarmed
-Arm driven in cycle n and flit visible in cycle n+1,  ARM_BUSY, arm dropped, the flit counts as usual,
+Arm driven in cycle n and flit visible in cycle n,    ARM_BUSY, arm dropped, the flit counts as usual,
 one slot, slot armed                                  also when it completes the slot
 Arm and flit as above, slot at or above SLOT_COUNT    SLOT_RANGE twice (arm and flit), no slot changes
-Arm driven in cycle n and flit visible in cycle n+1   Both applied
+Arm driven in cycle n and flit visible in cycle n     Both applied
 for different slots
-Arm driven in cycle n for a slot that a flit          Completion as usual, and the slot is armed again
-visible in cycle n completes                          at the end of cycle n+1 without ARM_BUSY. The
-                                                      completion belongs to the earlier arm
-                                                      (section 7.3)
-Arm driven in cycle n+1 for a slot that a flit        Completion as usual, and the slot is armed again
-visible in cycle n completes                          at the end of cycle n+2 without ARM_BUSY. The
-                                                      completion belongs to the earlier arm
-Flit visible in cycle n+1 or n+2 for a slot that a    NOT_ARMED, whatever its byte count, unless an arm
-flit visible in cycle n completes                     is applied at the same edge
+Flit visible in cycle n and arm driven in cycle       NOT_ARMED for the flit, which is not counted,
+n+1, one slot, slot not armed                         and the slot is armed with the arm's full count
+Arm driven in cycle n+1 or n+2 for a slot that a      Completion visible in cycle n+3 as usual, and
+flit visible in cycle n completes                     the slot is armed again at the end of cycle n+2
+                                                      or n+3 without ARM_BUSY. The completion belongs
+                                                      to the earlier arm (section 7.3)
+Flits visible in cycles n and n+1 for one slot        The second counts from the count that the first
+                                                      left. If the first completes the slot, the
+                                                      second raises NOT_ARMED, unless an arm driven
+                                                      in cycle n+1 is merged with it
 Two or more ingress ports with heads for one unit     One is granted by round-robin (section 6.1),
 in one cycle                                          the others wait. Order between ports is free
 One head for several units in one cycle               Each unit grants independently, and the copies
@@ -574,4 +634,122 @@ Empty-mask drop and a freed entry at one port         Two credits owed, returned
 at one edge
 Flit decided at the edge at which the last entry      Dropped with NO_CREDIT, because the entry is
 of a full buffer is freed                             free only from the next cycle
+Threshold write applied at the latch edge of a        The flags of that window use the old threshold,
+window                                                and the new one applies from the next window
+Read of MON_STALL_p, MON_OCC_p or MON_EVENT applied   Returns the previous window's value, never a
+at the latch edge of a window                         mix of two windows
+MON_WINDOW write applied at the latch edge of a       The ended window is latched and can raise
+window                                                ``pm_event``, and new windows start after a
+                                                      priming cycle
+MON_WINDOW write applied at the edge that ends the    That window is discarded and never latched
+last cycle of a window, one edge before its latch
+edge
 ====================================================  ===================================================
+
+13 Port Monitors
+================
+
+13.1 Ports and Values
+---------------------
+
+The final revision has a monitor for each of the twelve ports of the block. Each monitor counts the
+cycles in which its port stalls for lack of a credit and sums the occupancy of its port over a
+window. The ports and the values counted in each cycle t are listed below. A unit has a credit
+available while its outstanding count is below its queue depth (section 6.3).
+
+=====  ===============  ==============================================  =================  =======
+p      Port             Stall in cycle t                                Occupancy in       Maximum
+                                                                        cycle t            per cycle
+=====  ===============  ==============================================  =================  =======
+0-3    Ingress port p   The head flit of the port is valid, and no      Entries held       64
+                        unit left in its mask has a credit available    (section 5.1)
+4-11   Unit p - 4       The head flit of some ingress port has the      Outstanding count  15
+                        unit left in its mask, and the unit has no      (section 6.3)
+                        credit available
+=====  ===============  ==============================================  =================  =======
+
+A head that waits only because another port won the arbitration does not stall its port. The
+values of a cycle are those of the head entries, the entries held and the outstanding counts during
+that cycle. For an uncontended flit driven on the L2 pins in cycle 0 to an empty head queue, they
+change as below.
+
+===================================================  ====================================
+Change                                               First cycle that shows it
+===================================================  ====================================
+Entry held by the ingress port                       2
+Head entry valid with the flit's mask                4
+Outstanding count of a unit raised by the grant      5
+Entry freed after the last grant                     6
+Outstanding count lowered by a credit pulse driven   c+2
+on ``cu_<j>_credit`` in cycle c
+===================================================  ====================================
+
+13.2 Windows
+------------
+
+MON_WINDOW holds the window length W in core cycles, from 1 to 65,535. The monitors are stopped
+while W is 0, which is the reset value. Let a write of W above 0 be applied in the core domain at
+the end of cycle e. A monitor registers the values of each cycle at the edge that ends it and adds
+them at the next edge, so cycle e+1 primes the monitor. The first window holds cycles e+1 to e+W,
+the second cycles e+W+1 to e+2W, and further windows follow back to back. A write to MON_WINDOW
+applies before the write's response ends on AHB-Lite, but the cycle e in which it applies is not
+fixed by the AHB-Lite pins.
+
+For a window whose last cycle is t, MON_STALL_p, MON_OCC_p and MON_EVENT take the values of that
+window at the end of cycle t+1, which is the latch edge. The sums of the next window start at the
+same edge. A read applied at the latch edge returns the previous window's value, and a read applied
+at a later edge returns the new one. Each read therefore returns the value of one complete window,
+never a mix of two. From the AHB-Lite pins the core cycle in which a read applies cannot be chosen,
+so whether a read near a window end returns the earlier or the later window is free. Two registers
+read in two accesses can belong to different windows.
+
+A write to MON_WINDOW, of any value, discards the window in progress. A window counts as in progress
+until its latch edge. A write applied at the latch edge therefore leaves that window to be latched,
+and a write applied one edge earlier discards it. A write of W above 0 starts new windows as above,
+with a priming cycle, also while the monitors are running. A write of 0 stops the monitors from the
+next cycle. MON_STALL_p, MON_OCC_p and MON_EVENT keep the values of the last complete window, and
+``pm_event`` stays 0 after the pulse of a window latched at or before the write.
+
+13.3 Events
+-----------
+
+At every latch edge each port sets two flags from the values of the window that ends, and from the
+thresholds as they stood in the cycle that the latch edge ends. A threshold write applied at the
+latch edge therefore counts from the next window.
+
+- The stall flag is set when MON_STALL_THRESHOLD_p is not 0 and MON_STALL_p is at or above it.
+- The occupancy flag is set when MON_OCC_THRESHOLD_p is not 0 and MON_OCC_p is at or above it.
+
+MON_EVENT holds both flags of every port for the last complete window until the next latch edge or
+a core reset. A write to MON_WINDOW does not clear it. ``pm_event[p]`` is 1 for one core cycle, in
+cycle t+3 for a window whose last cycle is t, when either flag of port p is set. The rule is a level
+rule, not a crossing. A port that stays at or above a threshold gives one pulse at the end of every
+window, and a port below both thresholds gives none. With a window of one cycle, a port that flags
+in every window holds ``pm_event[p]`` at 1. A threshold of 0 disables its flag. The power manager
+reads MON_EVENT to learn which value caused a pulse.
+
+13.4 Counter Maxima
+-------------------
+
+Each field is wide enough for the largest value that a window can produce, as listed below, so no
+value wraps or saturates.
+
+==========================  ===================  ==================  =====
+Value                       Largest value        Hexadecimal         Bits
+==========================  ===================  ==================  =====
+MON_STALL_p, every port     65,535               0xFFFF              16
+MON_OCC_p, ingress port     64 x 65,535 =        0x3F_FFC0           22
+                            4,194,240
+MON_OCC_p, unit             15 x 65,535 =        0xE_FFF1            22
+                            983,025
+==========================  ===================  ==================  =====
+
+The occupancy sum of a unit never exceeds 20 bits, and bits 21 and 20 of its MON_OCC_p read 0. A
+threshold above the largest value of its port never sets its flag.
+
+13.5 Resets
+-----------
+
+A core reset clears every monitor register and all monitor state. MON_WINDOW returns to 0, so the
+monitors are stopped after the reset, and ``pm_event`` is 0 from the reset edge. A fabric reset does
+not touch the monitors.

@@ -21,7 +21,7 @@ chip holds 18 clusters and 18 copies of the block.
 
 Two revisions share one RTL tree, one outline and one pin map. The base revision ties the
 power-manager event pins low. The final revision adds a monitor to each of the twelve ports and
-drives those pins (section 11). The define ``MCB_MONITORS`` selects the final revision, and the top
+drives those pins (section 12). The define ``MCB_MONITORS`` selects the final revision, and the top
 module is ``mcb`` in both. Ports, timing at the pins and registers are specified in the Iller-MCB
 Interface Specification.
 
@@ -182,27 +182,39 @@ from port 0 to unit 4) miss the cycle.
 -------------------
 
 Each barrier keeps an armed flag and a 20-bit remaining count for each slot. The slot and byte count
-(0 to 16) of the delivered flit are taken from the unit pin register. In one cycle the count of the
-slot is read, the byte count is subtracted and the result is written back, and back-to-back flits to
-one slot do not stall. A result of zero disarms the slot and registers a completion, which is loaded
-into the done pin register at the next edge. The barrier sits next to its egress port.
+(0 to 16) of the delivered flit are taken from the unit pin register and registered once more in the
+barrier, beside the arm pin register. An arm and a flit that are in one cycle at the unit pins are
+therefore applied at one edge, and the merge of the two is defined by the cycle at the pins, which
+is what the unit sees. Without this register the flit would be counted one edge before an arm of the
+same pin cycle, and the arm would be merged with the flit of the next cycle instead. In one cycle
+the count of the slot is read, the byte count is subtracted and the result is written back, and
+back-to-back flits to one slot do not stall.
 
-======================================================  ===========
-Step                                                    Budget (ps)
-======================================================  ===========
-Clock to output of the pin register and the slot table  60
-Slot decode and its fan-out to the slots                70
-Select of the remaining count (16:1 at 16 slots)        175
-20-bit subtraction of the byte count                    210
-Zero and borrow tests                                   105
-Write-back enables, fan-out of about 22, and select     105
-Wire within the barrier                                 25
-Setup and uncertainty                                   60
-Total, against 909                                      810
-======================================================  ===========
+A result of zero disarms the slot and registers a completion, which is loaded into the done pin
+register at the next edge. A subtraction that borrows is treated as a result of zero. The slot is
+disarmed and completes, and UNDERFLOW is recorded, so a unit that receives too many bytes still gets
+its completion and its slot is free for the next arm. An arm and a flit for one idle slot at one
+edge are merged, and the flit counts down from the arm's byte count instead of the stored count. The
+barrier sits next to its egress port, and the budget of the loop is given below.
+
+=======================================================  ===========
+Step                                                     Budget (ps)
+=======================================================  ===========
+Clock to output of the flit register and the slot table  60
+Slot decode and its fan-out to the slots                 70
+Select of the remaining count (16:1 at 16 slots)         175
+20-bit subtraction of the byte count                     210
+Zero and borrow tests                                    105
+Write-back enables, fan-out of about 22, and select      105
+Wire within the barrier                                  25
+Setup and uncertainty                                    60
+Total, against 909                                       810
+=======================================================  ===========
 
 Synthesis at 16 slots (run S2) found this loop among the longest paths of the block, with little
-slack. The loop must not gain logic, and each doubling of ``BARRIER_SLOTS`` adds a level to the select.
+slack. The loop must not gain logic, and each doubling of ``BARRIER_SLOTS`` adds a level to the
+select. The added flit register starts the loop from a flop inside the barrier instead of the unit
+pin register, and the borrow joins the zero test, so the steps above are unchanged.
 
 3.5 Latency
 -----------
@@ -223,9 +235,22 @@ End of cycle   Stage
 =============  ====================================================================
 
 Six cycles are used against the limit of eight. One more is held back for a crossbar retiming stage
-and one is margin. The completion path takes the slot and byte count from the unit pin register,
-counts down at the end of the delivery cycle and loads the done pin register one edge later. The
-completion is visible two cycles after the last delivery, against the limit of four.
+and one is margin. The completion path is listed below for the last flit of a slot, visible on the
+unit pins in cycle v.
+
+=============  ====================================================================
+End of cycle   Stage
+=============  ====================================================================
+v              Flit register in the barrier, beside the arm pin register
+v+1            Count-down and merge, completion registered
+v+2            Done pin register
+v+3            Completion visible on ``cu_<j>_done_valid`` during this cycle
+=============  ====================================================================
+
+The completion is visible three cycles after the last delivery, against the limit of four. The extra
+flit register uses one of the two cycles of margin that the path had. The error pulses of the flit
+are registered at the count-down edge, and the register file registers them again before it sets the
+status bits, so a flit error is in ERR_STATUS and its counter in cycle v+4.
 
 3.6 Throughput and Credit Round Trip
 ------------------------------------
@@ -310,10 +335,41 @@ half therefore passes its reset to the other half by a four-phase request and ac
 synchronizers. A half whose reset pin is asserted holds itself in reset and raises its request. The
 other half acknowledges and holds itself while it sees the request. Once the acknowledge has arrived
 and the reset pin has been released, the request falls. The other half then withdraws its
-acknowledge, and each half leaves its hold when it sees neither a request nor an acknowledge. The
-pointers return to 0 only while the other half is known to be held. A reset pulse of one cycle in
-either domain is enough. A reset that arrives while a half still waits for the acknowledge of an
-earlier handshake to fall raises its request after that handshake has ended.
+acknowledge, and each half leaves its hold when it sees neither a request nor an acknowledge. A
+reset pulse of one cycle in either domain is enough, also when resets of both domains overlap a
+handshake, up to the two pulses of each domain in one handshake that the handshake model checks
+(section 10.3). A reset that arrives while a half still waits for the acknowledge of an earlier
+handshake to fall raises its request after that handshake has ended.
+
+The handshake state, the acknowledge flop of each half and the synchronizers of the request and
+acknowledge lines are not cleared by the local reset. The state takes the reset pin as an input
+instead, and each acknowledge is always a delayed copy of the request that it answers. When a local
+reset cleared the acknowledge and its synchronizers, an acknowledge that had not yet risen looked
+like one that had fallen. With resets close together on both sides, a new request then took the
+acknowledge of an earlier one, and a half left its hold before the other half cleared its pointer
+(Design Review, R21). The pointer synchronizers are still cleared by the local reset. Because the
+handshake lines have no reset value, both reset pins must be asserted together for at least 8
+``hclk`` cycles at power-up, which brings each half to a settled state.
+
+A half returns its pointer to 0 only while the other half is known to be held, which is when the
+other half has acknowledged this half's request or is itself requesting. Its own reset pin alone
+never clears the pointer. A half that cleared its pointer at once would show the other half a
+pointer that jumps back while that half still runs. After a one-cycle core reset, for example, the
+read half of the response FIFO could still hold a read pointer of 3 when the cleared write pointer
+arrives. The two pointers then differ, and the read half takes a stale word from the storage as a
+new response (Design Review, R18).
+
+The ordering is checked by the handshake model (section 10.3) and in simulation. The simulation
+check replaces each synchronizer with a model that takes every changed input bit either at once or
+one destination cycle late, chosen at random for each bit and each change, so that the Gray pointer
+and the reset request and acknowledge cross with different delays. ``make check-cdc`` builds the
+testbench with this model and runs test=resets, test=ahb and test=random with eight seeds, each of
+which draws both the stimulus and the delays. A late synchronizer lengthens the ERROR windows of a
+reset, and the check allows three more ``hclk`` edges for them. A copy of the FIFO in which each
+half clears its pointer as soon as its own reset pin is low fails the check, and
+``make check-cdc-case`` passes only when it does. On the RTL before the change of R21 all 24 runs passed,
+and the copy failed 7 of them, all in test=resets, with read data outside the last cycle of a read.
+The check has not yet been run on the changed RTL.
 
 The AHB slave answers ERROR while the write half of the request FIFO is held, and it ends an access
 that is waiting for its response with ERROR when that hold begins. The ERROR windows in ``hclk``
@@ -470,7 +526,8 @@ flops beside the macros against the 55 ps hold requirement of the macros.
 
 Register banks with a common enable are gated through ``mcb_clock_gate``: the head entries and
 launch registers of each port, the unit pin registers of each egress port, the slot table of each
-barrier and the configuration registers. Each gate serves a bank, not a bit. The test enable of the
+barrier and the configuration registers. The final revision adds the gates of the monitors (section
+12.3). Each gate serves a bank, not a bit. The test enable of the
 gates is ``scan_en``, which opens them in mode ``shift``. Port registers sit at the edges and are
 held near the mean arrival of the tree, because the port budgets count from it.
 
@@ -492,50 +549,58 @@ simulation accounts for it. ``scan_en`` is distributed by a buffer tree.
 10 Protocol Models
 ==================
 
-The barrier protocol and the arbitration pipeline are model-checked in Murphi at the smallest sizes
-at which requests collide. Each model steps one core cycle at a time through the registers of
-section 3, and every register takes its next value from the state at the start of the cycle.
-``make model`` runs both models on 4 threads with a limit of five minutes each. An error, a cover
+The barrier protocol, the arbitration pipeline and the reset handshake of the clock-crossing FIFOs
+are model-checked in Murphi at the smallest sizes at which requests collide. The barrier and
+arbitration models step one core cycle at a time through the registers of section 3, and every
+register takes its next value from the state at the start of the cycle. The handshake model steps
+one edge of one clock at a time. ``make model`` runs the three models on 4 threads with a limit of
+five minutes each. An error, a cover
 that is not hit, a run past the limit or a missing checker fails the target.
 
-The sizes and results of one run of ``make model`` on a fully loaded machine are listed below. Both
+The sizes and results of the latest run of each model, on a loaded machine, are listed below. The
 models pass.
 
 =========  =========================================  =========  ===========  =========  ======
 Model      Size                                       States     Rules fired  Run time   Covers
 =========  =========================================  =========  ===========  =========  ======
-Barrier    2 slots and 1 slot value out of range,     382        45,904       under 1 s  14
+Barrier    2 slots and 1 slot value out of range,     3,820      454,360      3 s        18
            arms of 0 to 3 bytes, flits of 0 to 2
            bytes
 Arbiter    2 ports, 2 units, head queues of 3,        1,595,211  7,871,857    33 s       11
            buffers of 4 and 1 entries, unit queues
            of 2 and 1 entries
+Handshake  1 FIFO of depth 4 with 3-bit pointers,     1,505,596  6,601,971    68 s       7
+           any clock ratio, 2 reset pulses of each
+           domain in one handshake
 =========  =========================================  =========  ===========  =========  ======
 
 10.1 Barrier Model
 ------------------
 
-The barrier model follows one unit and its slot table, with the arm pin register, the completion
-register and the done pin register. In each cycle the unit may drive an arm of any slot and count,
-and a flit of any slot and count may be visible on the unit pins. The slot table handles each pair
-of slot state and request explicitly, and any other pair is an error. Beside the hardware the model
-keeps the unit's view of each slot, idle or waiting with the bytes still expected. It checks the
-properties below.
+The barrier model follows one unit and its slot table, with the arm pin register, the flit register
+beside it, the completion register and the done pin register. In each cycle the unit may drive an
+arm of any slot and count, and a flit of any slot and count may be visible on the unit pins. An arm
+and a flit of one slot in one pin cycle are one merged request in the unit's view. The slot table
+handles each pair of slot state and request explicitly, and any other pair is an error. Beside the
+hardware the model keeps the unit's view of each slot, idle or waiting with the bytes still
+expected. It checks the properties below.
 
 - A completion comes only for a slot on which the unit waits, exactly once, and only after every
   armed byte has been delivered.
 - The remaining count of a counting slot equals the bytes that the unit still expects and never
   falls below zero.
-- Every waiting unit has its arm in the pin register, a counting slot or its completion in flight.
-- Each error pulse equals the error that the unit's view predicts at the edge that applies the
-  request.
+- Every waiting unit has its arm in the pin register, a counting slot whose bytes are still
+  expected or whose last flit is in the flit register, or its completion in flight.
+- Each error pulse equals the error that the unit's view predicts in the pin cycle of the request,
+  compared at the edge that applies the request.
 - A state with all slots idle can be reached from every state, so every waiting unit can still be
   completed.
 
 The model leaves out the 20-bit counts and flits of up to 16 bytes, which are scaled to 3 and 2
 bytes, the 32 slot values, changes of SLOT_COUNT, resets, the error status and counters, and the
-path before the unit pins. Its stimulus does not drive the early re-arm of finding B1, which the
-unit's view would predict as ARM_BUSY.
+path before the unit pins. Its stimulus does not drive the early re-arm of finding B1 in the two
+cycles after the last flit of a slot, which the slot table cannot flag. An arm in the cycle of the
+last flit is driven and checked as ARM_BUSY.
 
 10.2 Arbitration Model
 ----------------------
@@ -578,34 +643,82 @@ Multicast through the single launch register of each port was found correct, inc
 granted to its units in different cycles. So were a pop and a capture at one edge, the next front
 entry without a bubble, and a depth lowered below the outstanding count.
 
-10.3 Findings and Decisions
+10.3 Handshake Model
+--------------------
+
+The handshake model follows one clock-crossing FIFO through both halves, with their handshake
+states, acknowledge and hold registers, pointers and every synchronizer stage, as in section 4.3.
+Each step is one rising edge of one clock, so the clocks interleave at any ratio. A line that the
+other half changed at its last edge may be taken by the first synchronizer stage with its old value
+once, chosen for each bit, so a pointer and a request can cross with different delays. Each reset
+pin can be asserted for one or more cycles at any edge, also during a handshake. The writer pushes
+whenever the FIFO is neither full nor held, and the reader pops whenever it is neither empty nor
+held. The storage holds no data. Each entry records instead whether it is unread or stale and its
+place in the order. The model starts from the settled power-up state of section 4.3 and checks the
+properties below.
+
+- The reader takes only words written since the last reset of its own domain, each once and in
+  order. A word written before a reset of the write domain may still be taken, in order, until the
+  reader clears its pointer or takes a newer word, because such a write may land or be lost.
+- The writer never overwrites an unread word.
+- The first half to leave its hold after a reset finds both pointers equal.
+- No request takes the acknowledge of an earlier request, and no half is held without a reset.
+- Both halves leave their hold within 24 rounds of both clocks once both reset pins are released.
+
+The model leaves out the data, the pairing of the request and response FIFOs, the ERROR windows of
+the AHB slave and the register file. It allows a changed line to be late by one capturing edge and
+no more, and at most two reset pulses of each domain while one handshake runs, counting the
+power-up reset. Only a depth of 4 is modelled, scan is not, and the liveness check is bounded to 24
+rounds. The block's clock ratio (2 or 3 core edges between two fabric edges) is checked only in
+variants outside ``make model``.
+
+10.4 Findings and Decisions
 ---------------------------
 
-The models found the cases below, each of which changed the specification and not the hardware.
+The models found the cases below. H1 changed the hardware, and the others changed only the
+specification.
 
-====  =======  ==========================================  ==========================================
-ID    Model    Finding                                     Decision
-====  =======  ==========================================  ==========================================
-B1    Barrier  A re-arm driven in the cycle in which the   The early re-arm is specified, not
-               last flit of a slot is visible, or in the   detected. A unit must wait for
-               next cycle, is accepted without ARM_BUSY.   ``cu_<j>_done_valid`` of a slot before it
-               The count reaches zero at the end of the    arms the slot again. The completion that
-               last flit's cycle c and an arm is applied   follows an early re-arm belongs to the
-               one edge after it is driven, while the      old arm, and the new arm keeps counting.
-               completion is visible only in cycle c+2.    An arm driven in cycle c-1 or earlier is
-                                                           ARM_BUSY.
-B2    Barrier  An arm of zero bytes for an armed or        Each arm and each flit raises at most one
-               out-of-range slot had no error priority,    error. An arm raises SLOT_RANGE, ARM_ZERO
-               and the first run failed on it.             or ARM_BUSY, and a flit SLOT_RANGE,
-                                                           NOT_ARMED or UNDERFLOW, the first that
-                                                           applies in that order. A zero-byte arm of
-                                                           an armed slot raises ARM_ZERO alone.
-A3    Arbiter  The egress credit round trip is u + 4       The specification states u + 4 (section
-               cycles, which is 5 for a unit that          3.6). The reset depth of 8 is kept and
-               returns each credit one cycle after it      gives full rate for u up to 4. A depth of
-               takes the flit. The earlier figure of       4 gives 4/5 of a flit per cycle at
-               seven cycles assumes u = 3.                 u = 1.
-====  =======  ==========================================  ==========================================
+====  =========  ==========================================  ==========================================
+ID    Model      Finding                                     Decision
+====  =========  ==========================================  ==========================================
+B1    Barrier    A re-arm driven soon after the last flit    The early re-arm is specified, not
+                 of a slot is accepted without ARM_BUSY.     detected. A unit must wait for
+                 The last flit, visible in cycle c, brings   ``cu_<j>_done_valid`` of a slot before it
+                 the count to zero at the end of cycle c+1,  arms the slot again. The completion that
+                 and the completion is visible in cycle      follows an early re-arm belongs to the
+                 c+3. An arm driven in cycle c+1 or c+2      old arm, and the new arm keeps counting.
+                 finds the slot idle.                        An arm driven in cycle c or earlier is
+                                                             ARM_BUSY. A merge that completes at once
+                                                             and a flit that ends in UNDERFLOW are a
+                                                             last flit in this sense.
+B2    Barrier    An arm of zero bytes for an armed or        Each arm and each flit raises at most one
+                 out-of-range slot had no error priority,    error. An arm raises SLOT_RANGE, ARM_ZERO
+                 and the first run failed on it.             or ARM_BUSY, and a flit SLOT_RANGE,
+                                                             NOT_ARMED or UNDERFLOW, the first that
+                                                             applies in that order. A zero-byte arm of
+                                                             an armed slot raises ARM_ZERO alone.
+A3    Arbiter    The egress credit round trip is u + 4       The specification states u + 4 (section
+                 cycles, which is 5 for a unit that          3.6). The reset depth of 8 is kept and
+                 returns each credit one cycle after it      gives full rate for u up to 4. A depth of
+                 takes the flit. The earlier figure of       4 gives 4/5 of a flit per cycle at
+                 seven cycles assumes u = 3.                 u = 1.
+B4    Barrier    A flit with no byte enable set counts 0     Such a flit changes no count and raises
+                 bytes, a case that the rules did not        no error on a counting slot. Merged with
+                 name.                                       an arm, it leaves the slot armed with
+                                                             the arm's count. To an idle slot it
+                                                             raises NOT_ARMED.
+H1    Handshake  Resets close together on both sides let a   The acknowledge flop and the handshake
+                 request take the acknowledge of an          synchronizers are kept out of the local
+                 earlier request, because a local reset      reset, and each acknowledge is a delayed
+                 cleared the acknowledge and its             copy of its request (section 4.3). Both
+                 synchronizers. A half left its hold, the    reset pins are held together for at
+                 other half cleared its pointer later, and   least 8 ``hclk`` cycles at power-up. The
+                 the reader took a word that was never       model passes on the changed RTL.
+                 written, also at the block's clock ratio.
+                 A half that powered up in its release
+                 states could leave its hold with the
+                 pointers apart.
+====  =========  ==========================================  ==========================================
 
 A3 was derived from the stage timing and checked in a variant of the arbitration model that counts
 the edges between two grants to unit 1 at depth 1. Its run (7.2 million states, 157 s) showed that
@@ -615,45 +728,72 @@ the grants are at least five edges apart and that five is reached. The variant i
 To show that the checks are not vacuous, copies of the models with a planted fault were run. Each
 fault below was caught.
 
-================================================  =======  =======================================
-Planted fault                                     Model    Caught by
-================================================  =======  =======================================
-Read issued while the head queue alone holds      Arbiter  The bound on entries and reads in flight,
-fewer than three entries (Design Review, R2)               and without it the overflow at capture
-Merge keeps the arm's count and loses the         Barrier  The count against the unit's view, and
-flit's (Design Review, R9)                                 without it the error prediction
-Grant and credit pulse at one edge counted as     Arbiter  Egress credit conservation, and without
-a grant alone (credit leak)                                it the drain check
-================================================  =======  =======================================
+================================================  =========  ========================================
+Planted fault                                     Model      Caught by
+================================================  =========  ========================================
+Read issued while the head queue alone holds      Arbiter    The bound on entries and reads in flight,
+fewer than three entries (Design Review, R2)                 and without it the overflow at capture
+Merge keeps the arm's count and loses the         Barrier    The count against the unit's view, and
+flit's (Design Review, R9)                                   without it the error prediction
+Grant and credit pulse at one edge counted as     Arbiter    Egress credit conservation, and without
+a grant alone (credit leak)                                  it the drain check
+Flit above the remaining count not applied, the   Barrier    The count against the unit's view, then
+slot left counting (Design Review, R19)                      the waiting-unit check, then the error
+                                                             prediction (NOT_ARMED)
+Flit counted at the edge that ends its own pin    Barrier    The error prediction (NOT_ARMED for a
+cycle (Design Review, R17)                                   flit merged with its arm)
+Re-arm in the cycle after, or two cycles after,   Barrier    The error prediction (ARM_BUSY)
+the last flit allowed in the stimulus
+Each half clears its pointer on its own reset     Handshake  The data check, a word read twice after
+pin (Design Review, R18)                                     a one-cycle reset of the write domain
+The first RTL, with the acknowledge and the       Handshake  The acknowledge check, and without it
+handshake synchronizers cleared by the local                 the data check (a word never written)
+reset (Design Review, R21)
+================================================  =========  ========================================
 
-10.4 Bench Tests
+10.5 Bench Tests
 ----------------
 
-The counterexamples are replayed on the whole design by the testbench runs below. The runs passed in
-sign-off run R1, except that the B2 case was added to test=barrier after that run and has no
-sign-off result yet.
+The counterexamples and the cases of the later review are replayed on the whole design by the
+testbench runs below. All runs of the base revision (11 of 11) and of the final revision (12 of 12)
+passed on the RTL before the change of R21, and sign-off has not yet run them. The earlier forms of
+these cases passed in sign-off run R1.
 
-=============================================  ============  ====================================
-Case                                           Run           Content
-=============================================  ============  ====================================
-B1, re-arm in the cycle of the last flit       test=barrier  No ARM_BUSY, old completion, new arm
-                                                             completed by a later flit, on one
-                                                             slot and in the sweep of every slot
-B2, zero-byte arm of an armed slot and of a    test=barrier  ARM_ZERO or SLOT_RANGE alone, the
-slot out of range                                            armed slot completes as armed
-A3, credit round trip                          test=credits  Rate at eight depths from 1 to 15
-                                                             with credits 1 and 3 cycles after
-                                                             the flit, against D / (u + 4)
-R2, head blocked with a full buffer behind it  test=backlog  Every flit delivered once, in order
-R9, arm merged with a flit                     test=barrier  Exact, short and over-long merges
-Credit leak                                    test=credits  A unit without credit back takes
-                                                             exactly its depth, before and after
-                                                             rate runs
-=============================================  ============  ====================================
+=============================================  =============  ====================================
+Case                                           Run            Content
+=============================================  =============  ====================================
+B1, re-arm near the last flit                  test=barrier   Arms in the cycle of the completing
+                                                              flit (ARM_BUSY) and one and two
+                                                              cycles after it (new arms, old
+                                                              completion), on three units and in
+                                                              the sweep of every slot
+B2, zero-byte arm of an armed slot and of a    test=barrier   ARM_ZERO or SLOT_RANGE alone, the
+slot out of range                                             armed slot completes as armed
+A3, credit round trip                          test=credits   Rate at eight depths from 1 to 15
+                                                              with credits 1 and 3 cycles after
+                                                              the flit, against D / (u + 4)
+R2, head blocked with a full buffer behind it  test=backlog   Every flit delivered once, in order
+R9, arm merged with a flit                     test=barrier   Exact, short and over-long merges in
+                                                              the cycle of the flit
+R17, arm in the cycle of the first flit        test=barrier   Arm of 64 bytes with the first of four
+                                                              16-byte flits completes once in cycle
+                                                              v+3, and the arm one cycle late gives
+                                                              NOT_ARMED and no completion
+R19, flit above the remaining count            test=barrier   Slot armed with 24 and two 16-byte
+                                                              flits gives UNDERFLOW once and one
+                                                              completion, and a new arm then works
+Credit leak                                    test=credits   A unit without credit back takes
+                                                              exactly its depth, before and after
+                                                              rate runs
+R20, monitor events                            test=monitors  Final revision only: exact counts,
+                                                              pulses at and around the thresholds,
+                                                              reads at window ends, rewrite, stop,
+                                                              resets and the counter maxima
+=============================================  =============  ====================================
 
-B1's re-arm in the cycle after the last flit has no directed case in the bench and is listed as open
-in the Design Review, R15. Neither model covers the reset handshake of the clock-crossing FIFOs,
-which has only random simulation in test=resets (Design Review, R5).
+The reset handshake of the clock-crossing FIFOs is covered by the handshake model, the random
+simulation of test=resets and the check with late synchronizers of section 4.3 (Design Review, R5,
+R18 and R21). The counterexamples of H1 have no directed testbench case yet.
 
 11 Sizing and Revisions
 =======================
@@ -679,16 +819,132 @@ The design description cannot override parameters, and the default in the RTL of
 the value used. The slot field in the header and on the arm pins is five bits wide at any slot
 count, and a slot at or above the configured count is an error.
 
-The final revision adds a monitor to each ingress port (0 to 3) and each egress port (4 to 11). A
-credit stall is a cycle in which a port holds data but has no credit to send it. Occupancy is the
-number of buffer entries in use for an ingress port and the number of credits outstanding for an
-egress port. Both are summed over a programmable window, latched at its end and read over AHB-Lite,
-and ``pm_event[p]`` pulses for one core cycle when the latched value of port p crosses its
-programmed threshold. Each monitor registers its taps before use, and the arbitration loop gains one
-flop load on each tapped net. The final keeps the outline and pins of the base, and its placement
-reaches about 46%.
+The final revision adds a monitor to each port (section 12). It keeps the outline and pins of the
+base, and its placement reaches about 46%.
 
-12 Sign-off Levels
+12 Port Monitors
+================
+
+12.1 Definitions
+----------------
+
+The final revision gives each of the twelve ports a credit-stall counter and an occupancy
+accumulator. Ports 0 to 3 are the ingress ports, and ports 4 to 11 are the egress ports of units 0
+to 7. The definitions follow the producer-consumer model of "Power Management of
+Voltage/Frequency Island-Based Systems Using Hardware-Based Methods" (Choudhary and Marculescu),
+section IV-A, in which a producer writes into a FIFO that a consumer reads. Here the head flit of an
+ingress port is the producer, and the write queue of a unit, seen through its egress credits, is the
+consumer. As in the stall monitors of section V-A of that paper, a monitor counts the cycles of a
+sampling window in which the producer has data but cannot send it, not the cycles in which the queue
+is full. A full queue with nothing waiting for it costs no throughput. The occupancy sum tells the
+power manager how far the queues are filled while no port stalls. The values of each cycle are
+defined below.
+
+=================  ================================================  ============================
+Port               Stall                                             Occupancy
+=================  ================================================  ============================
+Ingress port i     Head entry valid, and no unit in its remaining    Entries held (0 to 64),
+                   mask has a credit available                       counting entries not yet
+                                                                     freed
+Unit j (port j+4)  Some head entry valid with unit j in its          Credits outstanding at the
+                   remaining mask, and unit j has no credit          unit (0 to 15)
+                   available
+=================  ================================================  ============================
+
+A head that loses the round-robin to another port while a unit in its mask has a credit is waiting
+for arbitration, not for a credit, and is not a stall. A unit stalls in every cycle in which its
+lack of credit holds back at least one head.
+
+12.2 Taps
+---------
+
+The nets above belong to the arbitration loop, which closes in one cycle with little slack
+(section 3.2). Each tapped net is therefore registered once, in the monitor of its own port, before
+any use, and the other monitors read that copy. Each net gains one load and the loop gains no
+logic. The tap flops keep their synchronous reset, so in the netlist that load is the reset gate in
+front of the flop. The entries held and the outstanding counts are registered the same way. A
+monitor registers the state of a cycle at the edge that ends it and counts it at the next edge. The
+stall rules of section 12.1 are formed from the registered copies.
+
+12.3 Window Sequencer
+---------------------
+
+One sequencer in the register file drives the run, first-cycle and last-cycle signals of all twelve
+monitors, each from a flop. MON_WINDOW holds the window length W, 1 to 65,535 core cycles, and 0
+stops the monitors, which is the reset state. The tap registers and accumulators of each monitor
+share one clock gate, which is closed while the monitors are stopped, and the result registers and
+flags have a gate that opens at window ends. MON_WINDOW and each of the 24 thresholds have a gate of
+their own, so their flops load the write data without a hold select. A write of W above 0 is
+followed by one priming cycle, in which the tap registers load, and windows of W cycles then follow
+back to back. At the last edge of a window the stall count and the occupancy sum are latched into
+MON_STALL_p and MON_OCC_p, and the accumulators start again with the first cycle of the next window.
+Any write to MON_WINDOW discards the window in progress, which lasts until its latch edge. The exact
+cycles are given in the Iller-MCB Interface Specification, section 13.
+
+12.4 Thresholds and Events
+--------------------------
+
+Each port has a stall threshold of 16 bits and an occupancy threshold of 22 bits. A threshold of 0
+disables its value's event. At every window end each port sets its stall flag when its stall
+threshold is not 0 and the latched stall count is at or above it, and its occupancy flag in the same
+way. MON_EVENT holds both flags of all ports for the last complete window. ``pm_event[p]`` is set
+for one core cycle at every window end at which either flag of port p is set. The flags are the
+MON_EVENT flops, loaded at the latch edge from the same compare. The ``pm_event`` pin register takes
+them, gated by one flop in the register file that marks the cycle after a latch edge, so the path
+into the pin register starts at flops and the register can sit at the north edge. A pulse is
+visible in the second cycle after the latch edge.
+
+The rule is a level rule. A crossing rule, with an event only when a value passes its threshold,
+needs the previous window's value, and a power manager that misses the one pulse never sees the
+condition again while it lasts. With one pin and one threshold for two values, it also cannot tell
+which value caused the event. The level rule pulses at every window end while a value is at or
+above its threshold, and MON_EVENT tells which of the two values did it (Design Review, R20).
+
+12.5 Counter Widths
+-------------------
+
+The widths follow from the longest window. The stall count is at most W, which is at most 65,535 and
+fits 16 bits. The occupancy sum is at most 64 x 65,535 = 4,194,240 (0x3F_FFC0) for an ingress port
+and 15 x 65,535 = 983,025 (0xE_FFF1) for a unit. The ingress sums are 22 bits wide and the unit
+sums 20 bits, and both read as 22-bit fields. Neither value can wrap, so the monitors have no
+saturation logic. Such logic could never act, and coverage could not reach it. The thresholds are
+16 and 22 bits wide for every port, so that they read back as written.
+
+12.6 Cost
+---------
+
+The plan allows about 8% more logic for the monitors. Synthesis of both revisions from the same
+RTL gave the figures below. The base netlist is the same with and without the monitor RTL, because
+all of it is under the define.
+
+========================  ========  ========  =================
+Figure                    Base      Final     Added
+========================  ========  ========  =================
+Synthesized cells         37,682    42,411    4,729 (12.5%)
+Flops                     10,946    12,459    1,513 (13.8%)
+Clock gates               33        83        50
+Standard-cell area, um2   5,966.6   6,745.3   778.7 (13.1%)
+Area with macros, um2     8,718.5   9,497.2   778.7 (8.9%)
+========================  ========  ========  =================
+
+The added logic is above the plan's 8%, and the register set sets the floor. The 1,513 flops are
+fixed by the fields above. Each ingress port has 133 (9 tap bits, 7 occupancy bits, 16 and 16
+for the stall count and its result, 22 and 22 for the occupancy sum and its result, 16 and 22 for
+the thresholds, 2 flags and the event pin), each unit port 118, and MON_WINDOW with the
+sequencer 37. They take 441 um2, which is 7.4% of the base's standard-cell area before any logic.
+The kit's flops used here have an inverted output only, so most of them also bring an inverter.
+The other 2,136 added cells are the incrementers, the adders, the 24 compares, the restart selects,
+the reset gates and the read multiplexer. No monitor path is among the 20 worst paths of the final,
+and the arbitration and count-down loops are unchanged.
+
+A trial layout of the final from the same RTL, in the base's outline and pins and not yet a
+recorded run, placed 46,261 cells with 7,956.7 um2 of cell area. That is 46.18% of the core less the
+keep-out (45.54% by sign-off's count), against the plan's figure of near 46% and the floorplan
+check's window of 45 to 47%. The base from the same RTL placed at 42.32%. Fewer thresholds would
+bring the cost down (for example, no occupancy thresholds on the unit ports
+saves 176 flops), at the price of the event rule of section 12.4.
+
+13 Sign-off Levels
 ==================
 
 The block has one sign-off level for each revision, each with a configuration and locked limits of
@@ -701,6 +957,6 @@ Level          Design                                    Planned cells
 ``mcb_final``  Final revision, ``MCB_MONITORS`` defined  52,000
 =============  ========================================  ===============
 
-The configuration of the final compares its pins and outline with the routed layout of the base. Figures in
-this document marked as estimates rest on trial numbers or on the typical-only, abstract model of
-the macro. Measured figures are recorded in the project's run table as each stage is run.
+The configuration of the final compares its pins and outline with the routed layout of the base.
+Figures in this document marked as estimates rest on trial numbers or on the typical-only, abstract
+model of the macro. Measured figures are recorded in the project's run table as each stage is run.
