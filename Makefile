@@ -72,12 +72,13 @@ early: $(PNR_DIR)/place/mcb.def
 # Continuous integration
 # ------------------------------------------------------------------
 
-# Steps for every level. The checks' own bad-input cases read the base's
-# placed layout, and the late-synchronizer check runs on the final, the
-# longer bench, to even out the two levels' times.
+# Steps for every level. The checks' own bad-input cases run on the base,
+# whose bench the bad clock-crossing FIFO's expected message comes from,
+# and the late-synchronizer check runs on the final, the longer bench, to
+# even out the two levels' times.
 CI_LEVEL_STEPS := signoff-function place check-floorplan check-xprop check-vt check-scan eqcheck-place early
-CI_BASE_STEPS  := docs $(CI_LEVEL_STEPS) check-floorplan-cases check-cases
-CI_FINAL_STEPS := $(CI_LEVEL_STEPS) check-cdc check-cdc-case
+CI_BASE_STEPS  := docs $(CI_LEVEL_STEPS) check-floorplan-cases check-cases check-cdc-case
+CI_FINAL_STEPS := $(CI_LEVEL_STEPS) check-cdc
 
 # The levels run side by side, each with its own log and check outputs, so
 # that CI takes about as long as one level. Every step runs, also after a
