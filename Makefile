@@ -77,7 +77,8 @@ early: $(PNR_DIR)/place/mcb.def
 # and the late-synchronizer check runs on the final, the longer bench, to
 # even out the two levels' times.
 CI_LEVEL_STEPS := signoff-function place check-floorplan check-xprop check-vt check-scan eqcheck-place early
-CI_BASE_STEPS  := docs $(CI_LEVEL_STEPS) check-floorplan-cases check-cases check-cdc-case
+CI_BASE_STEPS  := docs $(CI_LEVEL_STEPS) check-floorplan-cases check-cases check-cdc-case \
+                  check-handshake check-handshake-case
 CI_FINAL_STEPS := $(CI_LEVEL_STEPS) check-cdc
 
 # The levels run side by side, each with its own log and check outputs, so

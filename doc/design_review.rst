@@ -226,7 +226,7 @@ above.
        each synchronizer bit by a random extra cycle and lets pointers and requests cross in other
        orders.
      - ``make check-cdc`` (test=resets, test=ahb and test=random with eight seeds, 24 of 24 runs
-       passed before the change of R21), ``make check-cdc-case`` (the copy that clears at once
+       pass on each revision after the change of R21), ``make check-cdc-case`` (the copy that clears at once
        failed 7 of the 24 runs, and also fails test=resets with plain synchronizers),
        ``make model`` (handshake model, which catches the same copy)
    * - R19
@@ -269,4 +269,5 @@ above.
        settle counters are removed. Both reset pins must be held together for at least 8 ``hclk``
        cycles at power-up.
      - ``make model`` (handshake model, which fails on the first RTL and passes on the changed
-       one). No directed testbench case yet, which is open.
+       one), ``make check-handshake`` (the model's traces replayed edge by edge on one FIFO) and
+       ``make check-handshake-case`` (the FIFO before the change fails four of the eleven traces).

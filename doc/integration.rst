@@ -43,7 +43,10 @@ reset is asserted.
 
 ``core_rst_n`` is the cluster reset. The L2 sender side of each link and the compute units must be
 reset with it, because both credit links restart from their reset counts. The fabric reset may be
-applied alone at any time and leaves traffic running. The two resets need no order between them.
+applied alone at any time and leaves traffic running. The two resets need no order between them,
+except at power-up, where both must be asserted together for at least 8 ``hclk`` cycles with both
+clocks running. The registers of the reset handshake have no reset of their own, and this time
+brings them to a known state.
 
 After either reset the two clock-crossing FIFOs run a reset handshake, which needs edges of both
 clocks. Until it ends, all AHB-Lite accesses are answered with ERROR. Software therefore reads the
@@ -69,8 +72,11 @@ flit per cycle. At the reset depth of 8 this holds for u up to 4.
 =====================
 
 The base revision ties ``pm_event[11:0]`` to 0. The cluster power manager may connect them in the
-base, where they do not pulse. The final revision drives one-cycle pulses on the same pins from
-flops. ``scan_out[15:0]`` carry the 16 scan chains in mode ``shift`` and are not used in functional
+base, where they do not pulse. The final revision drives the same pins from flops. Pin p pulses for
+one ``core_clk`` cycle at every end of a monitor window in which the stall count or the occupancy
+sum of port p is at or above its threshold, so a port that stays above a threshold gives one pulse
+for each window. With a window of one cycle the pin can stay at 1. After reset the monitors are
+stopped and the pins stay at 0 until software sets a window and a threshold. ``scan_out[15:0]`` carry the 16 scan chains in mode ``shift`` and are not used in functional
 mode.
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 are clocked by ``core_clk`` and

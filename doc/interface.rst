@@ -542,9 +542,16 @@ Reset                                    ERROR window
 ``core_rst_n`` low for one cycle         Opens 3 to 4 edges after the reset edge and lasts
                                          4 cycles
 ``core_rst_n`` low for longer            Opens 3 to 4 edges after the reset is asserted and
-                                         closes 4 to 5 edges after it is released
-``hresetn`` low for one cycle or longer  The first 7 to 9 cycles after ``hresetn`` rises
+                                         closes 3 to 6 edges after it is released, or as
+                                         for one cycle if that is later
+``hresetn`` low for one cycle or longer  Opens at the first edge at which ``hresetn`` is
+                                         low and closes 8 to 10 edges after that edge, or
+                                         3 to 5 edges after ``hresetn`` rises if that is
+                                         later
 =======================================  ==================================================
+
+The handshake runs while a reset is held, so after a long reset the window closes sooner after the
+release than after a short one.
 
 An access that is waiting for its response when the window opens ends with ERROR. An access taken
 between the core reset edge and the opening of the window waits and then ends with ERROR, so all

@@ -367,9 +367,8 @@ testbench with this model and runs test=resets, test=ahb and test=random with ei
 which draws both the stimulus and the delays. A late synchronizer lengthens the ERROR windows of a
 reset, and the check allows three more ``hclk`` edges for them. A copy of the FIFO in which each
 half clears its pointer as soon as its own reset pin is low fails the check, and
-``make check-cdc-case`` passes only when it does. On the RTL before the change of R21 all 24 runs passed,
-and the copy failed 7 of them, all in test=resets, with read data outside the last cycle of a read.
-The check has not yet been run on the changed RTL.
+``make check-cdc-case`` passes only when it does. On the RTL after the change of R21 all 24 runs pass on each revision, and the copy fails 7 of the 24
+in the base, all in test=resets, with read data outside the last cycle of a read.
 
 The AHB slave answers ERROR while the write half of the request FIFO is held, and it ends an access
 that is waiting for its response with ERROR when that hold begins. The ERROR windows in ``hclk``
@@ -793,7 +792,10 @@ R20, monitor events                            test=monitors  Final revision onl
 
 The reset handshake of the clock-crossing FIFOs is covered by the handshake model, the random
 simulation of test=resets and the check with late synchronizers of section 4.3 (Design Review, R5,
-R18 and R21). The counterexamples of H1 have no directed testbench case yet.
+R18 and R21). ``make check-handshake`` replays the
+counterexamples of H1 edge by edge on one FIFO, and ``make check-handshake-case`` shows the FIFO
+before the change of R21 failing four of the eleven traces. The other traces end in a state that
+only the model sees, and they pass at the FIFO's ports on both versions.
 
 11 Sizing and Revisions
 =======================

@@ -27,4 +27,6 @@ foreach name [list $power_net $ground_net] {
     }
 }
 
-save_image -resolution 0.2 $picture
+# Microns per pixel: 0.2 for a working view, 0.331 for a 600-pixel picture
+set resolution [setting_from_env PICTURE_RESOLUTION 0.2]
+save_image -resolution $resolution $picture
