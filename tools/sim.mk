@@ -25,7 +25,7 @@ SIM_KIT_SEQ   = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT
 
 SIM_VERILATOR = $(SIM_OUT)/verilator/mcb_tb
 
-.PHONY: sim sim-build sim-poppy sim-starts check-cdc check-cdc-case
+.PHONY: sim sim-build sim-poppy sim-starts check-cdc check-cdc-case check-handshake check-handshake-case
 
 # ------------------------------------------------------------------
 # Verilator, as sign-off runs the bench
@@ -171,3 +171,55 @@ check-cdc-case: $(SIM_CDC_OUT)/case/mcb_tb
 	fi; \
 	echo "$(SIM_CDC_CASE): rejected in $$(grep -c '^FAIL' $$folder/summary.txt) of $$(grep -c '' $$folder/summary.txt) runs"; \
 	grep -m 1 -F -- "$$expect" $$folder/summary.txt | sed 's/^/  /'
+
+# ------------------------------------------------------------------
+# Reset handshake traces replayed on one FIFO
+# ------------------------------------------------------------------
+
+SIM_REPLAY_OUT    ?= build/fifo_replay
+SIM_REPLAY_RTL    := rtl/mcb_cdc_fifo.sv
+SIM_REPLAY_CASE   := tests/cases/mcb_cdc_fifo_reset_acknowledge.sv
+SIM_REPLAY_BENCH  := tests/cdc_fifo_sync.sv tests/cdc_fifo_tb.sv
+SIM_REPLAY_TRACES := acknowledge_of_earlier_request false_word false_word_core_writes \
+                     false_word_core_reads running_four_pulses running_older_word_last \
+                     running_write_one_read_two running_write_two_read_one \
+                     running_write_one_read_two_handshake running_write_two_read_one_handshake \
+                     pointers_at_three
+
+# Arguments: FIFO file and output folder. Each trace is one Poppy run from
+# unknown registers, and a pass needs exit 0 and REPLAY PASS from every one.
+define sim_replay_runs
+	mkdir -p $(2); \
+	failed=0; \
+	for trace in $(SIM_REPLAY_TRACES); do \
+	  log=$(2)/$$trace.log; \
+	  poppy sim --timescale 1ns/1ps --top cdc_fifo_tb --threads $(SIM_THREADS) --seed 1 \
+	    tests/cdc_fifo_sync.sv $(1) tests/cdc_fifo_tb.sv +trace=$$trace > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "REPLAY PASS $$trace" ]; then \
+	    echo "PASS $$trace"; \
+	  else \
+	    echo "FAIL $$trace: exit $$status, $$(grep -m 1 -e '^ERROR' -e '^REPLAY FAIL' $$log)"; failed=1; \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ]
+endef
+
+check-handshake: $(SIM_REPLAY_RTL) $(SIM_REPLAY_BENCH)
+	@echo "check-handshake: $(words $(SIM_REPLAY_TRACES)) traces on $(SIM_REPLAY_RTL)"
+	@$(call sim_replay_runs,$(SIM_REPLAY_RTL),$(SIM_REPLAY_OUT)/rtl)
+
+# The FIFO whose local reset clears the acknowledge flop and the handshake
+# synchronizers must be rejected, with the text of its "expect:" line.
+check-handshake-case: $(SIM_REPLAY_CASE) $(SIM_REPLAY_BENCH)
+	@folder=$(SIM_REPLAY_OUT)/case; \
+	mkdir -p $$folder; \
+	expect=$$(sed -n 's%^// expect: %%p' $(SIM_REPLAY_CASE)); \
+	if ( $(call sim_replay_runs,$(SIM_REPLAY_CASE),$$folder) ) > $$folder/summary.txt; then \
+	  echo "$(SIM_REPLAY_CASE): passed, so the check missed it"; exit 1; \
+	fi; \
+	if [ -z "$$expect" ] || ! grep -qF -- "$$expect" $$folder/summary.txt; then \
+	  echo "$(SIM_REPLAY_CASE): failed without '$$expect'"; exit 1; \
+	fi; \
+	echo "$(SIM_REPLAY_CASE): rejected in $$(grep -c '^FAIL' $$folder/summary.txt) of $$(grep -c '' $$folder/summary.txt) traces"; \
+	grep '^FAIL' $$folder/summary.txt | sed 's/^/  /'
