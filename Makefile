@@ -63,6 +63,7 @@ signoff:
 
 signoff-level: final check-floorplan check-xprop
 	$(MAKE) check-vt check-scan CHECKS_STAGE=final
+	$(MAKE) clock-report clock-report-case
 	signoff run $(CONFIG)
 
 early: $(PNR_DIR)/place/mcb.def

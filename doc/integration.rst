@@ -118,20 +118,71 @@ a characterized macro view is available. The power of the block at its workload 
 8 Hand-off Views
 ================
 
-The views below are built by make for each revision from a checkout of the project.
+The views below are built for each revision by ``make handoff`` from a checkout of the project, with
+``REVISION=final`` on the command line for the final revision. They are written from the routed
+layout of the final stage into ``build/mcb_<revision>/handoff/``, so all of them describe one
+layout.
 
-=============  =================================================================
-View           Content
-=============  =================================================================
-GDS            Layout with the macros merged
-LEF            Outline, pins and obstructions, the keep-out included
-Liberty        Timing at each sign-off corner, written from constraints without
-               the driver of the clock port, so that the chip driver is not counted twice
-Netlist        Verilog of the routed block, scan chains included
-SPEF           Parasitics at each corner
-SDC            Constraints of the modes ``func`` and ``shift``
-=============  =================================================================
+=================  ====================================================================
+File               Content
+=================  ====================================================================
+``mcb.gds``        Routed layout with the standard cells merged
+``mcb.lef``        Abstract with the outline, pins and obstructions
+``mcb.v``          Verilog netlist of the routed block, clock tree and scan chains
+                   included, without taps, fillers and supply connections
+``mcb.spef``       Parasitics of the routed block, for every corner
+``mcb_ss.lib``     Timing model at SS (0.63 V, 100 C)
+``mcb_tt.lib``     Timing model at TT
+``mcb_ff.lib``     Timing model at FF
+``mcb_func.sdc``   Constraints of mode ``func``
+``mcb_shift.sdc``  Constraints of mode ``shift``
+=================  ====================================================================
 
-Timing in the Liberty views covers the paths of the block up to its port registers. Paths between
-the block and its neighbours are timed at the chip level with these views. Figures that rest on the
-typical-only model of the macros, such as their power and timing, are estimates in all views.
+8.1 Layout and Abstract
+-----------------------
+
+The outline is 198.288 x 123.930 um. The LEF holds the 2,615 signal pins with the shape, layer and
+position of the pins of the layout, and ``VDD`` and ``VSS`` as pins on the M9 straps. Both revisions
+have the same pins. Every layer from M1 to M9 is obstructed over the whole outline except the
+25 x 25 um keep-out at the north-east corner (x from 173.288 um, y from 98.930 um), which is left
+free so that the chip can place the thermal sensor and process monitor there and reach them. The
+technology LEF of the kit has no overlap layer, so a placer that checks overlaps against the
+rectangular outline must be told to allow the sensor inside it.
+
+The twelve register files are empty cells named ``fakeregfile_64x64`` in the GDS. The chip merge
+takes their layout from the layout of the macro.
+
+8.2 Timing Models
+-----------------
+
+Each Liberty view holds one cell, ``mcb``, with a setup and a hold check at each input against its
+clock, clock-to-output arcs at each output, the latency of each clock tree and the minimum period of
+each clock. The views cover the paths of the block up to its port registers, and paths between the
+block and its neighbours are timed at the chip level with them. They are written in mode ``func``
+from its constraints without the driving cells, so that each driver of the chip is counted once, at
+the chip level.
+
+The checks include the derates of the block (5% on cells and nets, 10% on the register files), and
+the clock-to-output arcs include none. The chip must therefore apply its usual 5% cell-delay derate
+to the cell of the block as to any other cell. With that derate the views agreed with timing of the
+netlist and SPEF within 1.5 ps at SS and FF on the ports that were compared.
+
+``scan_en``, which is held at 0 in mode ``func``, has no arcs, nor has ``htrans[0]``, because the
+block tells transfer types apart by ``htrans[1]`` alone. In the base revision ``pm_event[11:0]`` are
+tied to 0 and have no arcs either. Mode ``shift`` has no timing model and is timed on the netlist
+with ``mcb_shift.sdc``. The area in the views is the area of the cells, and the outline is given by
+the LEF. The register files have a typical view only, so their share of each model is an estimate.
+
+8.3 Parasitics and Constraints
+------------------------------
+
+The kit has one set of extraction rules, so ``mcb.spef`` serves every corner, as in sign-off. About
+400 nets end on an unused carry output of a full adder and have no wire, so they have no parasitics.
+
+The SDC files hold the clocks, case analysis, derates, drivers, loads, port budgets and crossing
+exceptions with which the block was signed off, written flat by the timer, in ps and fF. Each port
+budget counts from the clock pin of one register near the mean clock arrival of its clock at SS and
+FF (``-reference_pin``). The driving cells name no library, so that each corner takes them from its
+own libraries. A timer that stops the clock at a clock gate whose test enable is held at 1, as
+OpenSTA does with the gate of the kit, leaves the registers behind the gates untimed in mode
+``shift``.

@@ -425,7 +425,21 @@ Trial outline                                   195 x 122 um
 Utilization of the trial outline                42.4%
 ==============================================  =============
 
-The floorplan script rounds the outline to the row and track grid. The final's 52,000 cells at the
+The floorplan script rounds the outline to the row and track grid. At RTL freeze the outline was
+fixed from the measured netlists of both revisions as listed below, and it is the same for both.
+
+==============================  ==========================================
+Figure                          Value
+==============================  ==========================================
+Die, width x height             198.288 x 123.930 um, 24,573.8 um2 (1.60:1)
+Core, width x height            196.128 x 121.770 um, 23,882.5 um2
+Margin from die to core         1.08 um on each side
+Core less keep-out              23,310.3 um2 (floorplan script)
+Base at placement, run R4       42.42% (sign-off's count 41.86%)
+Final at placement, run R4      46.24% (sign-off's count 45.60%)
+==============================  ==========================================
+
+The trial outline needed no change, because both revisions placed within their ranges in it. The final's 52,000 cells at the
 same average area give 44.9% in this outline. The monitors consist mostly of counter and accumulator
 registers, which are larger than the average cell, and the plan's figure of near 46% allows for
 them. Sign-off's utilization counts the whole core and the taps, so it differs from the
@@ -824,6 +838,14 @@ count, and a slot at or above the configured count is an error.
 The final revision adds a monitor to each port (section 12). It keeps the outline and pins of the
 base, and its placement reaches about 46%.
 
+11.1 RTL Freeze
+---------------
+
+The RTL of both revisions is frozen as of commit 1bd5ca6, after the first full pass of both levels
+to GDS and sign-off and the changes that those runs and the protocol models called for. A later
+change to ``rtl/`` needs a reason from a report, a review or a failing test, and the commit that
+makes it names that reason. The outline of section 6.1 was fixed at the same point.
+
 12 Port Monitors
 ================
 
@@ -915,18 +937,18 @@ saturation logic. Such logic could never act, and coverage could not reach it. T
 12.6 Cost
 ---------
 
-The plan allows about 8% more logic for the monitors. Synthesis of both revisions from the same
-RTL gave the figures below. The base netlist is the same with and without the monitor RTL, because
+The plan allows about 8% more logic for the monitors. Synthesis of both revisions from the frozen
+RTL, in run R4, gave the figures below. The base netlist is the same with and without the monitor RTL, because
 all of it is under the define.
 
 ========================  ========  ========  =================
 Figure                    Base      Final     Added
 ========================  ========  ========  =================
-Synthesized cells         37,682    42,411    4,729 (12.5%)
-Flops                     10,946    12,459    1,513 (13.8%)
+Synthesized cells         37,561    42,445    4,884 (13.0%)
+Flops                     10,938    12,451    1,513 (13.8%)
 Clock gates               33        83        50
-Standard-cell area, um2   5,966.6   6,745.3   778.7 (13.1%)
-Area with macros, um2     8,718.5   9,497.2   778.7 (8.9%)
+Standard-cell area, um2   5,973.2   6,760.9   787.7 (13.2%)
+Area with macros, um2     8,725.1   9,512.8   787.7 (9.0%)
 ========================  ========  ========  =================
 
 The added logic is above the plan's 8%, and the register set sets the floor. The 1,513 flops are
@@ -935,16 +957,14 @@ for the stall count and its result, 22 and 22 for the occupancy sum and its resu
 the thresholds, 2 flags and the event pin), each unit port 118, and MON_WINDOW with the
 sequencer 37. They take 441 um2, which is 7.4% of the base's standard-cell area before any logic.
 The kit's flops used here have an inverted output only, so most of them also bring an inverter.
-The other 2,136 added cells are the incrementers, the adders, the 24 compares, the restart selects,
+The other added cells, about 2,300, are the incrementers, the adders, the 24 compares, the restart selects,
 the reset gates and the read multiplexer. No monitor path is among the 20 worst paths of the final,
 and the arbitration and count-down loops are unchanged.
 
-A trial layout of the final from the same RTL, in the base's outline and pins and not yet a
-recorded run, placed 46,261 cells with 7,956.7 um2 of cell area. That is 46.18% of the core less the
-keep-out (45.54% by sign-off's count), against the plan's figure of near 46% and the floorplan
-check's window of 45 to 47%. The base from the same RTL placed at 42.32%. Fewer thresholds would
-bring the cost down (for example, no occupancy thresholds on the unit ports
-saves 176 flops), at the price of the event rule of section 12.4.
+Run R4 placed the final at 46.24% of the core less the keep-out (45.60% by sign-off's count) and the
+base at 42.42% (41.86%), in one outline and with one pin placement, against the plan's figures of
+near 46% and 42 to 43%. Fewer thresholds would bring the cost down (for example, no occupancy
+thresholds on the unit ports saves 176 flops), at the price of the event rule of section 12.4.
 
 13 Sign-off Levels
 ==================

@@ -4,13 +4,13 @@
 #
 # openroad -exit scripts/clock_report.tcl, from the repository root.
 # CLOCK_DEF names the layout (default the final DEF), CLOCK_SPEF its
-# parasitics (default the route stage's SPEF where it exists; without one
+# parasitics (default the ECO stage's SPEF where it exists; without one
 # the wires are estimated from the placement).
 
 source flow/settings.tcl
 
 set def_file  [setting_from_env CLOCK_DEF $build_dir/final/mcb.def]
-set spef_file [setting_from_env CLOCK_SPEF $build_dir/route/mcb.spef]
+set spef_file [setting_from_env CLOCK_SPEF $build_dir/eco/mcb.spef]
 set scenes    {slow typical fast}
 if {![file exists $def_file]} {
     error "no layout at $def_file"
@@ -79,7 +79,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
+# A sink that no clock reaches is a broken tree, so it fails the report.
 set arrivals [dict create]
+set unclocked {}
 dict for {kind pins} $sinks {
     foreach pin $pins {
         foreach scene $scenes {
@@ -87,6 +89,8 @@ dict for {kind pins} $sinks {
             if {$found ne {}} {
                 lassign $found clock time
                 dict lappend arrivals [list $clock $scene $kind] $time
+            } elseif {$scene eq "slow"} {
+                lappend unclocked [get_full_name $pin]
             }
         }
     }
@@ -117,3 +121,14 @@ foreach clock $clocks {
         }
     }
 }
+
+puts ""
+if {[dict size $arrivals] == 0} {
+    puts "clock report: FAIL, no clock reaches any sink"
+    exit 1
+}
+if {[llength $unclocked] > 0} {
+    puts "clock report: FAIL, [llength $unclocked] sinks without a clock, such as [lindex $unclocked 0]"
+    exit 1
+}
+puts "clock report: PASS, every register, clock gate and macro clock pin is clocked"
