@@ -18,8 +18,8 @@ PNR_STAGES  := floorplan pdn place cts route eco
 LAYPNR   := DESIGN=$(PNR_DESIGN) BUILD_DIR=$(PNR_DIR) FLOW_HOOKS=tools/hooks laypnr -exit
 OPENROAD := DESIGN=$(PNR_DESIGN) BUILD_DIR=$(PNR_DIR) openroad -exit
 
-.PHONY: floorplan pdn place cts route eco final picture check-floorplan check-floorplan-cases \
-        $(addprefix redo-,$(PNR_STAGES)) redo-final
+.PHONY: floorplan pdn place cts route eco final handoff picture check-floorplan check-floorplan-cases \
+        clock-report clock-report-case $(addprefix redo-,$(PNR_STAGES)) redo-final
 
 floorplan: $(PNR_DIR)/floorplan/mcb.odb
 pdn:       $(PNR_DIR)/pdn/mcb.odb
@@ -107,6 +107,52 @@ redo-final:
 	$(run_stream)
 
 # ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+HANDOFF_DIR     := $(PNR_DIR)/handoff
+HANDOFF_SDCS    := $(foreach mode,func shift,$(HANDOFF_DIR)/mcb_$(mode).sdc)
+HANDOFF_LIBS    := $(foreach corner,ss ff tt,$(HANDOFF_DIR)/mcb_$(corner).lib)
+HANDOFF_SCRIPTS := $(call stamped,flow/handoff.tcl $(PNR_SCRIPTS))
+
+handoff: $(addprefix $(HANDOFF_DIR)/,mcb.gds mcb.v mcb.lef mcb.spef) $(HANDOFF_SDCS) $(HANDOFF_LIBS)
+
+# Each view is written in a session of its own, logged under logs/, and a
+# view whose session fails is removed.
+define run_handoff
+	mkdir -p $(HANDOFF_DIR)/logs
+	HANDOFF_DIR=$(HANDOFF_DIR) $(2) flow/handoff.tcl > $(HANDOFF_DIR)/logs/$(1).log 2>&1 \
+	  || { tail -n 40 $(HANDOFF_DIR)/logs/$(1).log; rm -f $@; exit 1; }
+	grep -h '^handoff:' $(HANDOFF_DIR)/logs/$(1).log
+endef
+
+$(HANDOFF_DIR)/mcb.gds: $(PNR_DIR)/final/mcb.gds
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/mcb.v: $(PNR_DIR)/final/mcb.def
+	mkdir -p $(HANDOFF_DIR)
+	cp $(PNR_DIR)/final/mcb.v $@
+
+$(HANDOFF_DIR)/mcb.lef: $(HANDOFF_SCRIPTS) $(PNR_DIR)/final/mcb.def
+	$(call run_handoff,lef,HANDOFF_VIEW=lef $(LAYPNR))
+
+$(HANDOFF_DIR)/mcb.spef: $(HANDOFF_SCRIPTS) $(PNR_DIR)/final/mcb.def
+	$(call run_handoff,spef,HANDOFF_VIEW=spef $(LAYPNR))
+
+# OpenROAD writes the constraints. laypnr clocks the registers behind a clock
+# gate whose test enable is held at 1, and OpenSTA does not, so the shift
+# SDC that laypnr wrote took such a register as the reference pin of the port
+# budgets, and OpenSTA then left 1,005 port paths unconstrained.
+$(HANDOFF_SDCS): $(HANDOFF_DIR)/mcb_%.sdc: $(HANDOFF_SCRIPTS) $(call stamped,constraints/%.sdc) \
+                                          $(HANDOFF_DIR)/mcb.spef
+	$(call run_handoff,sdc_$*,HANDOFF_VIEW=sdc HANDOFF_MODE=$* $(OPENROAD) -no_splash)
+
+$(HANDOFF_LIBS): $(HANDOFF_DIR)/mcb_%.lib: $(HANDOFF_SCRIPTS) $(call stamped,constraints/func.sdc) \
+                                          $(HANDOFF_DIR)/mcb.spef
+	$(call run_handoff,liberty_$*,HANDOFF_VIEW=liberty HANDOFF_CORNER=$* $(LAYPNR))
+
+# ------------------------------------------------------------------
 # Picture and floorplan check
 # ------------------------------------------------------------------
 
@@ -135,3 +181,26 @@ check-floorplan-cases: $(PNR_DIR)/place/mcb.odb
 	  fi; \
 	  echo "$$edit: rejected"; grep "^$$expect.*MISS$$" $(PNR_DIR)/place/case.log | sed 's/^/  /'; \
 	done
+
+# ------------------------------------------------------------------
+# Clock report
+# ------------------------------------------------------------------
+
+# Insertion delay and skew of each clock on the routed layout. A sink that
+# no clock reaches fails the report, as the case with a cut leaf pin shows.
+clock-report: $(PNR_DIR)/final/mcb.def
+	$(OPENROAD) -no_splash scripts/clock_report.tcl > $(PNR_DIR)/final/clock_report.log 2>&1; \
+	  status=$$?; grep -v -e '^\[' -e '^read ' -e '^OpenROAD' -e '^Features' -e 'license' \
+	    $(PNR_DIR)/final/clock_report.log; exit $$status
+
+clock-report-case: $(PNR_DIR)/final/mcb.def
+	@edit=tests/cases/clock_leaf_pin_cut.sed; \
+	expect=$$(sed -n 's/^# expect: //p' $$edit); \
+	sed -f $$edit $(PNR_DIR)/final/mcb.def > $(PNR_DIR)/final/case.def; \
+	CLOCK_DEF=$(PNR_DIR)/final/case.def CLOCK_SPEF=none $(OPENROAD) -no_splash scripts/clock_report.tcl \
+	  > $(PNR_DIR)/final/clock_case.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ] || [ -z "$$expect" ] || ! grep -q "$$expect" $(PNR_DIR)/final/clock_case.log; then \
+	  echo "$$edit: exit $$status, without '$$expect'"; exit 1; \
+	fi; \
+	echo "$$edit: rejected"; grep "$$expect" $(PNR_DIR)/final/clock_case.log | sed 's/^/  /'
