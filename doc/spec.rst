@@ -523,9 +523,13 @@ vias, and the rails between straps. The drop in the block adds to the drop in th
 Iller-MCB Integration Notes describe.
 
 Sign-off run R1 measured 113.6 mW at the workload, of which the macros drew 90.7 mW. The macro's
-Liberty view charges 1.345 pJ on each of its two clock pins at every edge, and the 1.5 mW for each
-macro is added on top of it. The drop peaked at the macros of the south band with 6.45% on VDD and
-9.01% on VSS, so the grid does not yet meet its limit (Design Review, R6).
+Liberty view charges 1.345 pJ on each of its two clock pins at every edge, and the locked limits add
+the 1.5 mW for each macro on top of it, so each macro counts about 7.4 mW where this section counts
+1.5 mW. Run R4, on the grid widened in run R2, read 3.19% on VDD and 5.18% on VSS for the base and
+3.17% and 5.13% for the final, both peaking at the macros of the south band. A scratch sign-off of the
+same grid with the macros at 1.5 mW read 1.19% and 1.79%, within the limit with the margin planned
+above. The item stays open with its figures until the limit's macro power is settled (Design
+Review, R6).
 
 8 Clock Plan
 ============
@@ -769,8 +773,8 @@ reset (Design Review, R21)
 
 The counterexamples and the cases of the later review are replayed on the whole design by the
 testbench runs below. All runs of the base revision (11 of 11) and of the final revision (12 of 12)
-passed on the RTL before the change of R21, and sign-off has not yet run them. The earlier forms of
-these cases passed in sign-off run R1.
+passed in sign-off run R4, on the RTL and on both netlists. The earlier forms of these cases passed
+in sign-off run R1.
 
 =============================================  =============  ====================================
 Case                                           Run            Content

@@ -2,11 +2,12 @@
 Run Table
 =========
 
-Each run below decided something about the base revision. Figures are at the SS corner with the
+Each run below decided something about the base or the final revision. Figures are at the SS corner with the
 functional constraints unless a column says otherwise, slack in ps, area in um2 of standard cells
 and macros, and cells without taps and fill. A dash marks a figure that the run did not produce.
 Runs S1 to S4 and P1 to P3 ran before the commits that hold their scripts were made, on the same
-scripts; R1 ran on commit 1ec3505 and R2 on commit 8bdd9c8.
+scripts; R1 ran on commit 1ec3505, R2 on commit 8bdd9c8, R3 on commit 8c735fc and R4 on commit
+0d90483. The Slots column names the revision of the final's rows.
 
 =====  ===================  =========  =====  =====  ======  ========  =====  =======  ======  ============================
 Run    Stage reached        Slots      WNS    TNS    Hold    Overflow  DRC    Area     Cells   Record
@@ -20,6 +21,9 @@ P2     placement            24         +84    0      -9.8    0         --     9,
 P3     placement            32         --     --     --      --        --     10,914   47,980  `sizing <sizing.rst>`_
 R1     sign-off, routed     24         +70    0      +5.7    0         995    10,639   50,711  `first sign-off <r1.rst>`_
 R2     sign-off, routed     24         +77    0      +5.1    0         0      10,710   51,581  `widened grid <r2.rst>`_
+R3     sign-off, routed     24         +78    0      +4.8    0         0      10,691   51,077  `ECO stage <r3.rst>`_
+R4     sign-off, routed     24         +91    0      +6.6    0         0      10,672   50,533  `both levels <r4.rst>`_
+R4     sign-off, routed     24, final  +67    0      +4.5    0         0      11,621   56,496  `both levels <r4.rst>`_
 =====  ===================  =========  =====  =====  ======  ========  =====  =======  ======  ============================
 
 Notes on the columns:
