@@ -197,24 +197,35 @@ $(HANDOFF_DIR)/reports/liberty_%.rpt: $(HANDOFF_LOADS) $(HANDOFF_DIR)/mcb.lef $(
 	$(call run_handoff_load,liberty_load_$*,HANDOFF_LOAD=model HANDOFF_MODE=func HANDOFF_CORNER=$*)
 
 # The load step must reject a hand-off SDC that names a port the block
-# does not have.
+# does not have, and a shift SDC that leaves registers unclocked. Each case
+# names the mode and corner of the SDC that it edits.
+HANDOFF_CASES := tests/cases/handoff_sdc_unknown_port.sed tests/cases/handoff_shift_port_case.sed
+
 .PHONY: handoff-case
-handoff-case: $(HANDOFF_LAYOUT) $(HANDOFF_DIR)/mcb_func_ss.sdc
-	@edit=tests/cases/handoff_sdc_unknown_port.sed; \
-	expect=$$(sed -n 's/^# expect: //p' $$edit); \
-	mkdir -p $(PNR_DIR)/handoff_case; \
-	sed -f $$edit $(HANDOFF_DIR)/mcb_func_ss.sdc > $(PNR_DIR)/handoff_case/mcb_func_ss.sdc; \
-	if cmp -s $(PNR_DIR)/handoff_case/mcb_func_ss.sdc $(HANDOFF_DIR)/mcb_func_ss.sdc; then \
-	  echo "$$edit: the edit changed nothing"; exit 1; \
-	fi; \
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=func HANDOFF_CORNER=ss HANDOFF_SDC=$(PNR_DIR)/handoff_case/mcb_func_ss.sdc \
-	  HANDOFF_REPORT=$(PNR_DIR)/handoff_case/timing.rpt $(OPENROAD) -no_splash scripts/handoff_report.tcl \
-	  > $(PNR_DIR)/handoff_case/load.log 2>&1; \
-	status=$$?; \
-	if [ $$status -eq 0 ] || [ -z "$$expect" ] || ! grep -q "$$expect" $(PNR_DIR)/handoff_case/load.log; then \
-	  echo "$$edit: exit $$status, without '$$expect'"; exit 1; \
-	fi; \
-	echo "$$edit: rejected"; grep "$$expect" $(PNR_DIR)/handoff_case/load.log | sed 's/^/  /'
+handoff-case: $(HANDOFF_LAYOUT) $(HANDOFF_DIR)/mcb_func_ss.sdc $(HANDOFF_DIR)/mcb_shift_ss.sdc
+	@failed=0; \
+	for edit in $(HANDOFF_CASES); do \
+	  expect=$$(sed -n 's/^# expect: //p' $$edit); \
+	  set -- $$(sed -n 's/^# view: //p' $$edit); mode=$$1; corner=$$2; \
+	  sdc=mcb_$${mode}_$${corner}.sdc; out=$(PNR_DIR)/handoff_case/$$(basename $$edit .sed); \
+	  mkdir -p $$out; \
+	  if [ -z "$$mode" ] || [ ! -f $(HANDOFF_DIR)/$$sdc ]; then \
+	    echo "$$edit: no view named, or no $$sdc"; failed=1; continue; \
+	  fi; \
+	  sed -f $$edit $(HANDOFF_DIR)/$$sdc > $$out/$$sdc; \
+	  if cmp -s $$out/$$sdc $(HANDOFF_DIR)/$$sdc; then \
+	    echo "$$edit: the edit changed nothing"; failed=1; continue; \
+	  fi; \
+	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_SDC=$$out/$$sdc \
+	    HANDOFF_REPORT=$$out/timing.rpt $(OPENROAD) -no_splash scripts/handoff_report.tcl \
+	    > $$out/load.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] || [ -z "$$expect" ] || ! grep -q "$$expect" $$out/load.log; then \
+	    echo "$$edit: exit $$status, without '$$expect'"; failed=1; continue; \
+	  fi; \
+	  echo "$$edit: rejected"; grep "$$expect" $$out/load.log | sed 's/^/  /'; \
+	done; \
+	exit $$failed
 
 # ------------------------------------------------------------------
 # Picture and floorplan check
