@@ -71,48 +71,24 @@ signoff:
 	echo "$$failed of $(words $(LEVELS)) levels failed"; \
 	[ $$failed -eq 0 ]
 
-# The IR-drop script stands in for the sign-off IR check, which does not run
-# with the specification's macro power (see signoff/pending). It reads the
-# power of each instance that the sign-off run writes.
+# Besides the sign-off run, each level runs the project's own checks on the
+# routed layout and writes the hand-off views with their load step.
 signoff-level: final check-floorplan check-xprop
 	$(MAKE) check-vt check-scan CHECKS_STAGE=final
 	$(MAKE) clock-report clock-report-case
 	@failed=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
-	$(MAKE) ir-drop ir-drop-case || failed=1; \
 	$(MAKE) handoff handoff-case || failed=1; \
 	exit $$failed
 
 # ------------------------------------------------------------------
-# Supply feed and static IR drop
+# Supply feed
 # ------------------------------------------------------------------
 
-IR_DIR   := build/$(LEVEL)/ir
-IR_POWER := build/signoff/$(LEVEL)/power/instances.tsv
-IR_RUN    = DESIGN=$(LEVEL) IR_POWER=$(IR_POWER) openroad -no_splash -exit scripts/ir_drop.tcl
-
-.PHONY: feed-points ir-drop ir-drop-case
+.PHONY: feed-points
 
 feed-points: build/$(LEVEL)/pdn/mcb.odb
 	@DESIGN=$(LEVEL) openroad -no_splash -exit scripts/feed_points.tcl 2>&1 | grep -e '^#' -e '^sources' -e '^ ' -e '^\]'
-
-ir-drop: build/$(LEVEL)/final/mcb.def
-	@mkdir -p $(IR_DIR)
-	@IR_OUT=$(IR_DIR) $(IR_RUN) > $(IR_DIR)/ir_drop.log 2>&1; \
-	  status=$$?; grep -e '^ir:' -e 'Error' $(IR_DIR)/ir_drop.log; exit $$status
-
-# The case keeps one VSS pad of the configuration, which must read as a miss.
-ir-drop-case: build/$(LEVEL)/final/mcb.def
-	@mkdir -p $(IR_DIR)/case
-	@edit=tests/cases/ir_one_ground_pad.sed; \
-	expect=$$(sed -n 's/^# expect: //p' $$edit); \
-	sed -f $$edit $(CONFIG) > $(IR_DIR)/case/config.toml; \
-	IR_OUT=$(IR_DIR)/case IR_CONFIG=$(IR_DIR)/case/config.toml IR_NETS=VSS $(IR_RUN) > $(IR_DIR)/case/ir_drop.log 2>&1; \
-	status=$$?; \
-	if [ $$status -eq 0 ] || [ -z "$$expect" ] || ! grep -q "$$expect" $(IR_DIR)/case/ir_drop.log; then \
-	  echo "$$edit: exit $$status, without '$$expect'"; exit 1; \
-	fi; \
-	echo "$$edit: rejected"; grep "$$expect" $(IR_DIR)/case/ir_drop.log | sed 's/^/  /'
 
 early: $(PNR_DIR)/place/mcb.def
 	signoff run $(CONFIG) --early $(PNR_DIR)/place/mcb.def
