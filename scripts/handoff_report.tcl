@@ -208,6 +208,28 @@ if {$load_kind eq "model"} {
 }
 
 # ------------------------------------------------------------------
+# Clocked registers
+# ------------------------------------------------------------------
+
+# Every register must have a rising clock arrival. A timer that stops the
+# clock at a gate leaves the registers behind it unclocked; their paths
+# then have no slack and show in no other figure of this report, so the
+# load fails on the first such register, ahead of the other checks.
+set unclocked {}
+set register_count 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    incr register_count
+    set late [get_property $pin arrival_max_rise]
+    if {!([string is double -strict $late] && abs($late) < 1e6)} {
+        lappend unclocked [get_full_name $pin]
+    }
+}
+if {[llength $unclocked] > 0} {
+    close $report
+    error "[llength $unclocked] of $register_count registers have no rising clock arrival, first [lindex $unclocked 0]"
+}
+
+# ------------------------------------------------------------------
 # Summary
 # ------------------------------------------------------------------
 
@@ -267,6 +289,9 @@ foreach clock [all_clocks] {
                           [expr {[lindex $times end] - [lindex $times 0]}]]
     }
 }
+
+puts $report ""
+puts $report [format "Registers with a rising clock arrival: %d of %d" $register_count $register_count]
 
 # ------------------------------------------------------------------
 # Ports
@@ -329,6 +354,7 @@ section "Worst hold paths"
 puts $report [captured report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1]
 
 close $report
+load_note "[file tail $report_file]: $register_count of $register_count registers clocked"
 load_note [format "%s: setup %s, hold %s, ports as with reference pins within %.3f ps, %.0f s" \
                [file tail $report_file] \
                [lindex [captured report_worst_slack -max -digits 1] end] \
