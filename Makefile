@@ -90,6 +90,20 @@ signoff-level: final check-floorplan check-xprop
 feed-points: build/$(LEVEL)/pdn/mcb.odb
 	@DESIGN=$(LEVEL) openroad -no_splash -exit scripts/feed_points.tcl 2>&1 | grep -e '^#' -e '^sources' -e '^ ' -e '^\]'
 
+# A picture of each rail's drop from the sign-off IR check's voltage files,
+# a reading aid for the drop map (scripts/drop_map.py). The check runs at
+# SS, whose supply in the kit is 0.63 V; the colour scale tops at 16 mV.
+DROP_MAP_IR ?= build/signoff/$(LEVEL)/ir
+DROP_MAP_MV ?= 16
+
+.PHONY: drop-map
+drop-map:
+	@mkdir -p build/$(LEVEL)/ir
+	@for rail in VDD VSS; do \
+	  python3 scripts/drop_map.py $(DROP_MAP_IR)/$$rail.voltage.csv build/$(LEVEL)/ir/drop_$$rail.png \
+	    $(DROP_MAP_MV) 0.63 || exit 1; \
+	done
+
 early: $(PNR_DIR)/place/mcb.def
 	signoff run $(CONFIG) --early $(PNR_DIR)/place/mcb.def
 
