@@ -2,7 +2,9 @@
 Release 1.0 of Both Revisions
 =============================
 
-Release 1.0 is commit fce4d9b, tagged ``v1.0``. Both revisions were rebuilt and judged in a clean
+Release 1.0 is commit fce4d9b709e5cccdbb0b3a1bf5538b86faabc8ce (fce4d9b), tagged ``v1.0``. A
+fresh clone may hold no tags, so the rebuild can start from the commit as well:
+``git checkout fce4d9b709e5cccdbb0b3a1bf5538b86faabc8ce``. Both revisions were rebuilt and judged in a clean
 checkout of that commit with an empty build folder by ``make signoff SIGNOFF_FLAGS=--record`` (run
 R6, ``runs/r6.rst``), and ``signoff run signoff/NAME.toml --release`` then ran on both levels in the
 same checkout, on the same layouts, each with its own output folder.
@@ -14,6 +16,12 @@ The ordinary run ended SIGNOFF OPEN on both levels and the release bars ended SI
 for the same two items. Under the release bars an open item fails, and ``power`` and ``ir`` are
 open on a fault of the sign-off command: version 1.6d rejects the locked macro power of 0.0 mW and
 stops both checks before they judge anything. Every other check passed in both runs of both levels.
+
+Correction, added in the work on release 1.0.1: the cause lay in the locked limit and not in the command.
+The sign-off command's help on the layout checks says that ``macro_mw`` is added to each instance
+of the macro, so a value of 0.0 added nothing, and the command asks for a value above zero. The
+reasons that started with 'tool:' were therefore wrong. The amended limits count 1.5 mW a macro,
+and power and ir judge both levels (``runs/r7.rst``, ``runs/release-1.0.1.rst``).
 
 .. code-block:: text
 

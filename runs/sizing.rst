@@ -30,13 +30,24 @@ and repair.
 ==========
 
 At 24 slots the clock tree and its repair brought the count to 48,198 in run R1's clock-tree stage,
-and sign-off counted 50,711 placed cells on the routed layout, after hold repair. At 32 slots the
-placed count was already 47,980 before the clock tree and about 5,500 more than at 24 throughout, so
-32 would land near 56,000. At 16 it would land near 45,200. The value is 24. The outline was sized
-from run P2 so that cells and macros fill 42.4% of the core less the keep-out.
+and sign-off counted 50,711 placed cells on the routed layout, after hold repair (51,037 in run R6).
+At 32 slots the placed count was already 47,980 before the clock tree and about 5,500 more than at
+24 throughout, so 32 would land near 56,000. At 16 it would land near 45,200. The value is 24. The
+outline was sized from run P2 so that cells and macros fill 42.4% of the core less the keep-out.
+
+The table was stepped by eight slots, and no value between 16 and 24 was synthesized. By the
+table's slope, about 690 placed cells a slot, the count of sign-off would fall from 51,037 at 24 to
+about 48,300 at 20 and to about 47,600 at 19, so a value near 20, not 24, would land nearest
+48,000. The specification's rule for choosing the value is therefore not met, and this stays
+listed as a deviation. 24 stands because the RTL is frozen (Iller-MCB Block Specification, section
+11.1) and the outline, the die-area goal and both utilization targets (42 to 43% for the base and
+near 46% for the final) are set at 24 slots. Changing the slot count now would change the RTL, the
+outline and every figure of sign-off, and it is not done.
 
 3 What was not run
 ==================
 
 The 8-slot netlist was not placed, and the 16- and 32-slot netlists did not go through the clock
 tree, so their counts after it are estimates from the 24-slot run.
+No value between 16 and 24 was synthesized or placed, so the counts at 19 and 20 above are read
+from the table's slope and were not measured.
