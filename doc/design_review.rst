@@ -77,9 +77,9 @@ command, the project's own checks and the protocol models (``make model``).
      - high
      - IR drop and power are judged at SS, and the locked limits set the power corner to SS.
      - Sign-off ir at SS, fed at the bump pads of the chip grid. Run R1 failed it with 6.45% on VDD
-       and 9.01% on VSS against 3%. In run R6 the check stopped on a fault of the sign-off command,
-       which is open, and ``make ir-drop`` read 2.05% and 1.74% at SS on the packed mesh and the
-       bump array of the Iller-MCB Integration Notes, section 7.2.
+       and 9.01% on VSS against 3%. With 1.5 mW added to each macro, run R7 passed it at SS on run
+       R6's layouts, with the packed mesh and the bump array of the Iller-MCB Integration Notes,
+       section 7.2: 2.53% on VDD and 2.15% on VSS on the base, 2.52% and 2.14% on the final.
    * - R7
      - Latency counted from the capture edge. A flit driven on the L2 pins in cycle t reached the
        unit pins in cycle t+7 in the first pipeline, so one spare cycle remained, and the reserve and

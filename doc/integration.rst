@@ -253,24 +253,24 @@ cycles (8.2 us) in the final.
 -------------------------
 
 Power is taken at the SS corner (0.63 V, 100 C), with the activity of the testbench's workload run,
-which sustains the stated throughput, and with extracted parasitics. Each macro is counted at the
-power of its Liberty view, which is typical-only, and the macros draw most of the power, so every
-figure below is an estimate. The sign-off command of this project's machine computes the power of
-each instance and then stops its power check on the specification's macro count (run R5), so the
-figures below are the sums of that per-instance power, as ``make ir-drop`` prints them.
+which sustains the stated throughput, and with extracted parasitics. The sign-off power check counts
+each register-file macro at the power of its Liberty view, which is typical-only, plus the
+specification's estimate of 1.5 mW, and the macros draw most of the power, so every figure below is
+an estimate. The workload sets the activity of every pin of the routed netlist (100% annotated).
 
 ============================================  ==========  ==========  =====
 Figure                                        Base        Final       Run
 ============================================  ==========  ==========  =====
-Power at the workload, SS                     95.7 mW     92.7 mW     R6
-Part drawn by the twelve macros               72.7 mW     72.7 mW     R6
-Current in each rail at 0.63 V                152 mA      147 mA      R6
-Worst static drop, VDD                        2.05%       2.04%       R6
-Worst static drop, VSS                        1.74%       1.73%       R6
+Power at the workload, SS                     113.7 mW    110.7 mW    R7
+Part drawn by the twelve macros               90.7 mW     90.7 mW     R7
+Current in each rail at 0.63 V                180 mA      176 mA      R7
+Worst static drop, VDD                        2.53%       2.52%       R7
+Worst static drop, VSS                        2.15%       2.14%       R7
 ============================================  ==========  ==========  =====
 
-Each revision is measured on its own workload run. Run R4 counted each macro at its Liberty view
-plus 1.5 mW and read 113.7 mW and 110.9 mW.
+Each revision is measured on its own workload run. Of the macros' 90.7 mW, about 72.7 mW is what
+their Liberty view gives at the workload's clock and 18.0 mW is the 1.5 mW a macro that the sign-off
+limits add. The worst node of each rail is at a pin of a register-file macro in the south band.
 
 7.2 Feed Model and IR-Drop Budget
 ---------------------------------
@@ -305,7 +305,9 @@ VSS had six pads, all in rows 25 um or more north of the macros' south edge, and
 1.5 times that of VDD.
 
 The static drop of the block is at most 3% of the supply on each rail at SS, 18.9 mV, counted from
-the feed points. The drop of the chip grid up to the pads adds to it, so a cell of the block sees
+the feed points. Signed off with 1.5 mW added to each register-file macro, the block drops 16.0 mV
+(2.53%) on VDD and 13.5 mV (2.15%) on VSS in the base, and 15.9 mV and 13.5 mV in the final (run
+R7). The drop of the chip grid up to the pads adds to it, so a cell of the block sees
 the chip's drop at its pads plus at most 18.9 mV. The chip grid's share of any chip-level budget is
 that budget less 18.9 mV, whatever the block measured.
 
@@ -382,7 +384,21 @@ unchanged, and the slack of every port is compared with the slack that the netli
 them differ. The wire from the ``core_clk`` pin to the root buffer of the tree is a pin
 capacitance in the view, so the driver of the clock port sees another load than in the netlist, and
 the slack of the core-clock ports moves by a few picoseconds in either direction. Where the view
-gives a port more hold slack than the netlist, the chip must keep that difference as a margin. Some
+gives a port more hold slack than the netlist, the chip must keep that difference as a margin.
+In run R6 the views gave at most the hold slack below more than the netlist, at the port named,
+and this is the hold margin that the Liberty views give away.
+
+========  ===========================  ===========================
+Corner    Base                         Final
+========  ===========================  ===========================
+SS        1.6 ps, ``cu_3_credit``      4.0 ps, ``cu_6_credit``
+TT        1.8 ps, ``cu_7_credit``      4.8 ps, ``cu_6_credit``
+FF        2.1 ps, ``cu_3_credit``      4.8 ps, ``cu_6_credit``
+========  ===========================  ===========================
+
+A chip that times the block with its Liberty view must add at least 4.8 ps to the hold
+requirement of the core-clock ports of the final, and 2.1 ps of the base, or time those ports with
+the netlist and SPEF. Some
 AHB-Lite inputs reach the slave's registers through several gates, and the view gives their checks
 less slack than the netlist, which is on the safe side.
 
@@ -413,9 +429,18 @@ the same way. The header of each file names the register and both arrivals. A fi
 right at its own corner only, with the clocks propagated as it sets them. The driving cells name no
 library, so that each corner takes them from its own libraries.
 
-A timer that stops the clock at a clock gate whose test enable is held at 1, as OpenSTA does with
-the gate of the kit, leaves the registers behind the gates untimed in mode ``shift``. Their port
-paths then have no slack in the shift reports.
+Mode ``shift`` holds ``scan_en`` at 1. OpenSTA, the timer that reads these views in the load step,
+drops the rising clock edge through the kit's clock gate (``ICGx1``) when either of its enables is
+held at 1, although the gate is then open; ``tests/cases/icg_held_open.tcl`` shows it on one gate
+and one flop. With the value on the ``scan_en`` port, as the project's own shift constraints set it,
+the registers behind the 33 clock gates, 8,702 of the base's 10,950, would have no clock, and the
+shift reports of release 1.0 timed only the other 2,248. The hand-off shift SDC therefore holds the
+value at the SE pin of each of the 10,938 scan flops that ``scan_en`` reaches through its buffer
+tree, one ``set_case_analysis`` line a pin, and leaves the gates' test enable free. The gate's
+delay from clock to gated clock is the same with the enable free as with it at 1, and a gate's
+enable checks against ``scan_en`` are then timed as well. The load step fails on any register
+without a rising clock arrival, and every shift report times all registers of the revision. A timer
+that passes the clock through a gate held open may hold ``scan_en`` at its port instead.
 
 ``make handoff`` ends with a load step. Each view is read back into a fresh session of the timer,
 once for each mode and corner, and the step fails when a view does not load or when a name in an
@@ -483,7 +508,7 @@ ID register                0x4D43_4200                          0x4D43_4201
 Addresses from 0x100       Answered with ERROR                  Monitor registers
 Placed cells, run R6       51,037                               56,734
 Core scan chains           711 to 721 registers                 812 to 820 registers
-Power at the workload, R6  95.7 mW (estimate)                   92.7 mW (estimate)
+Power at the workload, R7  113.7 mW (estimate)                  110.7 mW (estimate)
 =========================  ===================================  ==================================
 
 The cluster power manager may connect ``pm_event`` in the base, where the pins stay at 0. In the

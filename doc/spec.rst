@@ -519,23 +519,23 @@ configuration are derived from them.
 
 Static IR drop is at most 3% of the supply on each rail at the SS corner (0.63 V, 100 C), where the
 timing targets hold, which is 18.9 mV (Design Review, R6). Power is taken at the activity of the
-workload, and each macro is counted at the power of its Liberty view, about 5.9 mW at 1.1 GHz. That
-view is typical-only and abstract, so the drop is an estimate. Leakage at SS and 100 C is several
-times its typical value, and the grid is judged at SS only. The drop in the block adds to the drop in
-the chip grid, as the Iller-MCB Integration Notes describe.
+workload, and each macro is counted at the power of its Liberty view, about 5.9 mW at 1.1 GHz, plus
+the specification's estimate of 1.5 mW, which the sign-off limits add to each macro. That view is
+typical-only and abstract, so the drop is an estimate. Leakage at SS and 100 C is several times its
+typical value, and the grid is judged at SS only. The drop in the block adds to the drop in the chip
+grid, as the Iller-MCB Integration Notes describe.
 
-The drop is counted from the feed points, with the power of each instance at the workload and the
-resistance of each layer and cut of the kit, M8 and M9 at 0.4 ohm per square. The
-table below gives the worst drop of the base on each rail for each grid that a sign-off run judged.
-Run R4's figures are the sign-off check's. In run R6 the check stopped before it solved, on a fault
-of the sign-off command (``signoff/pending``), and its figures are those of ``make ir-drop``, which
-counts as the check does. The final read 2.04% and 1.73% in run R6.
+The drop is counted by the sign-off IR check from the feed points, with the power of each instance
+at the workload and the resistance of each layer and cut of the kit. The table below gives the worst
+drop of the base on each rail, as the sign-off check counted it, for each grid that it judged with
+1.5 mW added to each macro. Run R7 judged run R6's layouts; the final read 2.52% on VDD and 2.14%
+on VSS there. The worst node of both rails is at a pin of a payload macro in the south band.
 
 =====  ==================================  ==================  ============  ============
 Run    Mesh                                Bump pads           VDD           VSS
 =====  ==================================  ==================  ============  ============
 R4     2 um straps at 10.8 um, 37%         11 VDD, 6 VSS       3.19%         5.18%
-R6     2 um straps at 6.4 um, 62%          12 VDD, 8 VSS       2.05%         1.74%
+R7     2 um straps at 6.4 um, 62%          12 VDD, 8 VSS       2.53%         2.15%
 =====  ==================================  ==================  ============  ============
 
 Run R4 counted each macro at its Liberty view plus 1.5 mW, and its drop peaked on VSS at the low
