@@ -8,7 +8,7 @@ and macros, and cells without taps and fill. A dash marks a figure that the run 
 Runs S1 to S4 and P1 to P3 ran before the commits that hold their scripts were made, on the same
 scripts; R1 ran on commit 1ec3505, R2 on commit 8bdd9c8, R3 on commit 8c735fc, R4 on commit 0d90483
 R5 on the layout of commit ed9bd2f, R6
-on commit fce4d9b, and R7 on R6's layouts with the limits of commit 35c70d0. The Slots column names the revision of the final's rows.
+on commit fce4d9b, R7 on R6's layouts with the limits of commit 35c70d0, and R8 on commit 4c77b6f. The Slots column names the revision of the final's rows.
 
 =====  ===================  =========  =====  =====  ======  ========  =====  =======  ======  ============================
 Run    Stage reached        Slots      WNS    TNS    Hold    Overflow  DRC    Area     Cells   Record
@@ -30,6 +30,8 @@ R6     sign-off, routed     24         +88    0      +4.8    0         0      10
 R6     sign-off, routed     24, final  +77    0      +4.4    0         0      11,643   56,734  `new grid, v1.0 <r6.rst>`_
 R7     power and IR only    24         --     --     --      --        --     --       51,037  `1.5 mW a macro <r7.rst>`_
 R7     power and IR only    24, final  --     --     --      --        --     --       56,734  `1.5 mW a macro <r7.rst>`_
+R8     sign-off, routed     24         +88    0      +4.8    0         0      10,676   51,037  `SIGNOFF PASS <r8.rst>`_
+R8     sign-off, routed     24, final  +77    0      +4.4    0         0      11,643   56,734  `SIGNOFF PASS <r8.rst>`_
 =====  ===================  =========  =====  =====  ======  ========  =====  =======  ======  ============================
 
 Notes on the columns:

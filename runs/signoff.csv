@@ -12,6 +12,7 @@ mcb_base,exceptions,10
 mcb_base,hold_slack_ns,0.004804
 mcb_base,max_delays_ns,0.909
 mcb_base,period_ns,0.909
+mcb_base,power_mw,113.674
 mcb_base,setup_slack_ns,0.08821
 mcb_base,synth_cells,37549
 mcb_base,timed_endpoints,48774
@@ -29,6 +30,7 @@ mcb_final,exceptions,10
 mcb_final,hold_slack_ns,0.004383
 mcb_final,max_delays_ns,0.909
 mcb_final,period_ns,0.909
+mcb_final,power_mw,110.729
 mcb_final,setup_slack_ns,0.077417
 mcb_final,synth_cells,42433
 mcb_final,timed_endpoints,54950
