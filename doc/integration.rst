@@ -76,8 +76,8 @@ The core clock has one tree for its registers and the clock pins of the macros, 
 has a small tree of its own in the north centre. ``make clock-report`` gives the insertion delay
 (the mean clock arrival at the registers) and the skew (the spread from the first to the last
 register) of each clock at the SS, TT and FF corners of the routed layout, and the timing reports of
-the hand-off views give the same for each mode (section 8.3). The table below holds the figures of run R6, in ps, for
-the registers of each clock.
+the hand-off views give the same for each mode (section 8.3). The table below holds the figures of
+runs R6 and R8, whose layouts are the same, in ps, for the registers of each clock.
 
 ============  ======  ==========  ==========  ==========  ==========
 Clock         Corner  Insertion,  Skew,       Insertion,  Skew,
@@ -201,9 +201,9 @@ channel.
 
 A 25 x 25 um keep-out at the north-east corner (x from 173.288 um, y from 98.930 um) holds the
 cluster's thermal sensor and process monitor, which the chip places there. It is blocked for cells
-and for routing on every layer from M1 to M9, and no pin lies in it or along it. The nearest pins are
-``scan_out[15]`` on the north edge at x = 171.660 um and ``cu_4_valid`` on the east edge at
-y = 97.884 um. Section 8.1 gives the way the LEF view presents the keep-out.
+and for routing on every layer from M1 to M9, and no pin lies in it or along it. The nearest pins
+are ``scan_out[15]`` on the north edge at x = 171.660 um and ``cu_4_valid`` on the east edge at y =
+97.884 um. Section 8.1 gives the way the LEF view presents the keep-out.
 
 Signals use M1 to M7 inside the block, and M8 and M9 carry only its power mesh. The LEF obstructs
 every layer over the whole outline, keep-out included, so no chip signal may be routed across the
@@ -219,7 +219,8 @@ fabric domain, so no chain crosses clocks. In mode ``shift``, ``scan_en`` is 1, 
 data inverts at each register along a chain, and a chain of odd length shifts out the complement of
 the bits shifted in. No chain ends on the first stage of a synchronizer.
 
-The lengths come from the stitching report of run R6 (commit fce4d9b).
+The lengths come from the stitching report of runs R6 and R8 (commits fce4d9b and 4c77b6f, the same
+layouts).
 
 =====  ============  ===============  ================  ==========  ==========
 Chain  Clock         Input            Output            Base        Final
@@ -261,11 +262,11 @@ an estimate. The workload sets the activity of every pin of the routed netlist (
 ============================================  ==========  ==========  =====
 Figure                                        Base        Final       Run
 ============================================  ==========  ==========  =====
-Power at the workload, SS                     113.7 mW    110.7 mW    R7
-Part drawn by the twelve macros               90.7 mW     90.7 mW     R7
-Current in each rail at 0.63 V                180 mA      176 mA      R7
-Worst static drop, VDD                        2.53%       2.52%       R7
-Worst static drop, VSS                        2.15%       2.14%       R7
+Power at the workload, SS                     113.7 mW    110.7 mW    R8
+Part drawn by the twelve macros               90.7 mW     90.7 mW     R8
+Current in each rail at 0.63 V                180 mA      176 mA      R8
+Worst static drop, VDD                        2.53%       2.52%       R8
+Worst static drop, VSS                        2.15%       2.14%       R8
 ============================================  ==========  ==========  =====
 
 Each revision is measured on its own workload run. Of the macros' 90.7 mW, about 72.7 mW is what
@@ -306,8 +307,8 @@ VSS had six pads, all in rows 25 um or more north of the macros' south edge, and
 
 The static drop of the block is at most 3% of the supply on each rail at SS, 18.9 mV, counted from
 the feed points. Signed off with 1.5 mW added to each register-file macro, the block drops 16.0 mV
-(2.53%) on VDD and 13.5 mV (2.15%) on VSS in the base, and 15.9 mV and 13.5 mV in the final (run
-R7). The drop of the chip grid up to the pads adds to it, so a cell of the block sees
+(2.53%) on VDD and 13.5 mV (2.15%) on VSS in the base, and 15.9 mV and 13.5 mV in the final (runs
+R7 and R8). The drop of the chip grid up to the pads adds to it, so a cell of the block sees
 the chip's drop at its pads plus at most 18.9 mV. The chip grid's share of any chip-level budget is
 that budget less 18.9 mV, whatever the block measured.
 
@@ -380,13 +381,13 @@ clocks). No port path of the block crosses between the clocks, so no arc depends
 Each view is compared with the netlist when the views are built. The abstract and the timing model
 stand as one instance in a wrapper with the ports of the block, the corner's SDC is applied
 unchanged, and the slack of every port is compared with the slack that the netlist and SPEF give.
-``reports/liberty_<corner>.rpt`` lists both and their difference at each port. Two effects make
-them differ. The wire from the ``core_clk`` pin to the root buffer of the tree is a pin
-capacitance in the view, so the driver of the clock port sees another load than in the netlist, and
-the slack of the core-clock ports moves by a few picoseconds in either direction. Where the view
-gives a port more hold slack than the netlist, the chip must keep that difference as a margin.
-In run R6 the views gave at most the hold slack below more than the netlist, at the port named,
-and this is the hold margin that the Liberty views give away.
+``reports/liberty_<corner>.rpt`` lists both and their difference at each port. Two effects make them
+differ. The wire from the ``core_clk`` pin to the root buffer of the tree is a pin capacitance in
+the view, so the driver of the clock port sees another load than in the netlist, and the slack of
+the core-clock ports moves by a few picoseconds in either direction. Where the view gives a port
+more hold slack than the netlist, the chip must keep that difference as a margin. In runs R6 and R8
+the views gave at most the hold slack below more than the netlist, at the port named, and this is
+the hold margin that the Liberty views give away.
 
 ========  ===========================  ===========================
 Corner    Base                         Final
@@ -440,7 +441,8 @@ tree, one ``set_case_analysis`` line a pin, and leaves the gates' test enable fr
 delay from clock to gated clock is the same with the enable free as with it at 1, and a gate's
 enable checks against ``scan_en`` are then timed as well. The load step fails on any register
 without a rising clock arrival, and every shift report times all registers of the revision. A timer
-that passes the clock through a gate held open may hold ``scan_en`` at its port instead.
+that passes the clock through a gate held open may hold ``scan_en`` at its port instead. In run R8
+every report, shift included, clocked all 10,950 registers of the base and 12,463 of the final.
 
 ``make handoff`` ends with a load step. Each view is read back into a fresh session of the timer,
 once for each mode and corner, and the step fails when a view does not load or when a name in an
@@ -484,7 +486,7 @@ Report                          Content
 
 The final revision takes the place of the base in every cluster with no change at the chip level.
 The sign-off of the final compares its ports, pins, pin order and outline with the routed layout of
-the base, and run R6 found no change. The items below are the same in both revisions.
+the base, and runs R6 and R8 found no change. The items below are the same in both revisions.
 
 =================  ==================================================================
 Item               Both revisions
@@ -506,9 +508,9 @@ Item                       Base                                 Final
                            output buffers, no timing arcs
 ID register                0x4D43_4200                          0x4D43_4201
 Addresses from 0x100       Answered with ERROR                  Monitor registers
-Placed cells, run R6       51,037                               56,734
+Placed cells, run R8       51,037                               56,734
 Core scan chains           711 to 721 registers                 812 to 820 registers
-Power at the workload, R7  113.7 mW (estimate)                  110.7 mW (estimate)
+Power at the workload, R8  113.7 mW (estimate)                  110.7 mW (estimate)
 =========================  ===================================  ==================================
 
 The cluster power manager may connect ``pm_event`` in the base, where the pins stay at 0. In the
