@@ -79,7 +79,8 @@ command, the project's own checks and the protocol models (``make model``).
      - Sign-off ir at SS, fed at the bump pads of the chip grid. Run R1 failed it with 6.45% on VDD
        and 9.01% on VSS against 3%. With 1.5 mW added to each macro, run R7 passed it at SS on run
        R6's layouts, with the packed mesh and the bump array of the Iller-MCB Integration Notes,
-       section 7.2: 2.53% on VDD and 2.15% on VSS on the base, 2.52% and 2.14% on the final.
+       section 7.2: 2.53% on VDD and 2.15% on VSS on the base, 2.52% and 2.14% on the final. Run R8
+       passed it with the same figures in a whole sign-off from a clean checkout.
    * - R7
      - Latency counted from the capture edge. A flit driven on the L2 pins in cycle t reached the
        unit pins in cycle t+7 in the first pipeline, so one spare cycle remained, and the reserve and
@@ -188,7 +189,7 @@ below after the review. Each changed the specification and not the hardware.
 ===========================
 
 The cases below were worked through after the first sign-off runs, in the barrier, the
-clock-crossing FIFOs and the monitors of the final revision. R21 was found by the handshake model
+clock-crossing FIFOs, the monitors of the final revision and the hand-off views. R21 was found by the handshake model
 of the Iller-MCB Block Specification, section 10.3. Each is reviewed in the same way as the findings
 above.
 
@@ -273,3 +274,17 @@ above.
      - ``make model`` (handshake model, which fails on the first RTL and passes on the changed
        one), ``make check-handshake`` (the model's traces replayed edge by edge on one FIFO) and
        ``make check-handshake-case`` (the FIFO before the change fails four of the eleven traces).
+   * - R22
+     - The hand-off shift SDC held ``scan_en`` at 1 at its port, as the project's constraints do.
+       OpenSTA drops the rising clock edge through the kit's clock gate when either enable is held
+       at 1, so a chip that reads that SDC with the netlist and SPEF times the 8,702 registers
+       behind the 33 gates of the base (10,202 of the final) as unclocked, and the shift reports of
+       release 1.0 covered the rest only.
+     - medium
+     - The hand-off shift SDC holds the value at the SE pin of every scan flop that ``scan_en``
+       reaches, and leaves the gates' test enable free. The load step fails on any register without
+       a rising clock arrival. The project's own shift constraints are unchanged, and sign-off
+       times shift as before.
+     - ``tests/cases/icg_held_open.tcl`` (one gate, one flop), the load step of ``make handoff``
+       (run R8: every register clocked in every report) and ``make handoff-case`` (the SDC with the
+       port's case value is rejected on both levels)
