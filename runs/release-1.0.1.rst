@@ -108,6 +108,10 @@ its checks did not cover:
 - "the deck ran on 52 of the die's 260 windows; --seed draws others" (DRC, both levels), and
   "47747 markers lie in 14 rules that stock blocks break too, and are not judged" (base; the final
   47769 in 13 rules).
+  Three more draws of the DRC deck's windows ran after the release on the same layouts
+  (``signoff run signoff/NAME.toml --only drc --seed N`` with N = 2, 3 and 4, each with its own
+  output folder): all six passed, each on 52 windows. The overlap of the draws was not measured,
+  so the share of the die that the deck has seen is not known; it is at least the 20% of one draw.
 - "asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device
   was extracted" (LVS), and "black boxes with no layout, taken as their LEF pins:
   fakeregfile_64x64".
