@@ -104,8 +104,8 @@ drop-map:
 	    $(DROP_MAP_MV) 0.63 || exit 1; \
 	done
 
-early: $(PNR_DIR)/place/mcb.def
-	signoff run $(CONFIG) --early $(PNR_DIR)/place/mcb.def
+early: $(PNR_DIR)/spares/mcb.odb
+	signoff run $(CONFIG) --early $(PNR_DIR)/spares/mcb.def
 
 # ------------------------------------------------------------------
 # Continuous integration

@@ -23,7 +23,7 @@ foreach lib $slow_libs {
     read_liberty -corner slow $lib
     read_liberty -corner fast [string map {_SS_ _FF_} $lib]
 }
-read_db $build_dir/place/mcb.odb
+read_db $build_dir/spares/mcb.odb
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -112,6 +112,17 @@ if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/cts.tcl]}
 }
 clock_tree_synthesis {*}$tree_options
 report_cts -out_file $stage_dir/cts.rpt
+
+# A spare flop is a sink like any other until its tree is built, and is
+# then kept from repair with the spare gates.
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {[string match $spare_prefix* [$inst getName]] && ![$inst isDoNotTouch]} {
+        set_dont_touch [get_cells [$inst getName]]
+        incr spare_flops
+    }
+}
+puts "cts: $spare_flops spare flops on the tree"
 
 # ------------------------------------------------------------------
 # Constraints against the built tree

@@ -38,12 +38,15 @@ set units {
 set unit_of  [dict create]
 set counts   [dict create]
 set frontier {}
-if {$view eq "floorplan"} {
+if {$view in {floorplan spares}} {
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getType] ne "CORE"} {
             continue
         }
         set name [$inst getName]
+        if {[string match $spare_prefix* $name]} {
+            continue
+        }
         dict for {unit spec} $units {
             if {[lsearch -exact [lmap pattern [dict get $spec patterns] {string match $pattern $name}] 1] >= 0} {
                 dict set unit_of $name $unit
@@ -92,6 +95,31 @@ dict for {name unit} $unit_of {
 puts "picture: $view of $stage, [dict size $unit_of] cells by unit: $counts"
 
 # ------------------------------------------------------------------
+# Spare groups
+# ------------------------------------------------------------------
+
+# Each group is marked by a cross at the centre of its cells.
+set spare_marks 0
+if {$view eq "spares"} {
+    set dbu [$block getDbUnitsPerMicron]
+    set group_points {}
+    foreach inst [$block getInsts] {
+        if {[regexp "^${spare_prefix}(.+_\[0-9\]+)_" [$inst getName] -> group]} {
+            set box [$inst getBBox]
+            dict lappend group_points $group [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                                                   [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        }
+    }
+    dict for {group points} $group_points {
+        set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+        gui::add_label $x $y "+" "center" #ffffff 14
+        incr spare_marks
+    }
+    puts "picture: $spare_marks spare groups marked"
+}
+
+# ------------------------------------------------------------------
 # Pin edges and keep-out
 # ------------------------------------------------------------------
 
@@ -130,8 +158,11 @@ dict for {unit spec} $units {
         lappend legend [dict get $spec label] [dict get $spec colour]
     }
 }
-if {$view eq "floorplan"} {
+if {$view in {floorplan spares}} {
     lappend legend "register-file macros" #c8f3a0
+}
+if {$spare_marks > 0} {
+    lappend legend "+ spare group" #ffffff
 }
 
 set margin       16.0

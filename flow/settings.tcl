@@ -114,3 +114,41 @@ set signal_layers       M2-M7
 set clock_layers        M4-M7
 set place_density       0.45
 set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICG* *_ASAP7_75t_R}
+
+# ------------------------------------------------------------------
+# Spares
+# ------------------------------------------------------------------
+
+# One group holds the gates that late fixes take (a decode or enable term,
+# a polarity, a mux leg, a compare bit) and two of the design's own scan
+# flops, with one tie cell for all their inputs. The groups number 2% of
+# the logic cells, within the plan's utilization bound.
+set spare_prefix          spare_
+set spare_share           0.02
+set spare_max_utilization {base 43.0 final 47.0}
+set spare_reach_um        25.0
+set spare_tie_master      TIELOx1_ASAP7_75t_L
+set spare_group {
+    inv   INVx1_ASAP7_75t_L   2
+    nand2 NAND2x1_ASAP7_75t_L 2
+    nor2  NOR2x1_ASAP7_75t_L  2
+    and2  AND2x2_ASAP7_75t_L  1
+    or2   OR2x2_ASAP7_75t_L   1
+    xor2  XOR2x2_ASAP7_75t_L  1
+    xnor2 XNOR2x2_ASAP7_75t_L 1
+    ao22  AO22x1_ASAP7_75t_L  1
+    oai22 OAI22x1_ASAP7_75t_L 1
+    flop  SDFHx1_ASAP7_75t_L  2
+}
+set spare_register_masters {^(SDFH|DFF|ICG|DHL|DLL)}
+set spare_bin_um          10.0
+set spare_clearance       1.0
+set spare_regions {
+    ingress     {^gen_port\\?\[[0-9]+\\?\]\.u_ingress\.}
+    arbiter     {^u_arbiter\.}
+    egress_west {^gen_unit\\?\[[0-3]\\?\]\.u_egress\.}
+    egress_east {^gen_unit\\?\[[4-7]\\?\]\.u_egress\.}
+    barrier     {^gen_unit\\?\[[0-9]+\\?\]\.u_barrier\.}
+    monitor     {^gen_(ingress|egress)_monitor\\?\[[0-9]+\\?\]\.u_monitor\.}
+    north       {^u_(regs|ahb_slave|request_fifo|response_fifo)\.}
+}

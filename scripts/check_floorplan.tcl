@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 # Run in openroad from the repository root. CHECK_DEF names the layout
-# (default: the placed DEF of the revision in DESIGN).
+# (default: the placed DEF with its spare cells, of the revision in DESIGN).
 
 # ------------------------------------------------------------------
 # Targets from the plan
@@ -18,6 +18,7 @@ set target_channel      8.0
 set target_halo         0.5
 set target_macros       12
 set target_chains       16
+set target_spare_reach  30.0
 set target_fabric_chain 15
 set target_pins {
     south {layers {M5 M7} ports {l2_*}}
@@ -48,7 +49,7 @@ if {![dict exists $target_utilization $revision]} {
     puts "check_floorplan: no utilization target for $design_name"
     exit 2
 }
-set def_file [setting_from_env CHECK_DEF $build_dir/place/mcb.def]
+set def_file [setting_from_env CHECK_DEF $build_dir/spares/mcb.def]
 if {![file readable $def_file]} {
     puts "check_floorplan: cannot read $def_file"
     exit 2
@@ -176,9 +177,11 @@ figure keep_out_wires $shapes_inside [judge {$shapes_inside == 0}]
 # ------------------------------------------------------------------
 
 set cell_area  0.0
+set spare_area 0.0
 set tap_area   0.0
 set macro_area 0.0
 set cell_count 0
+set spare_count 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
@@ -195,6 +198,10 @@ foreach inst [$block getInsts] {
             if {![string match DECAP* [$master getName]]} {
                 set cell_area [expr {$cell_area + $area}]
                 incr cell_count
+                if {[string match $spare_prefix* [$inst getName]]} {
+                    set spare_area [expr {$spare_area + $area}]
+                    incr spare_count
+                }
             }
         }
     }
@@ -203,16 +210,59 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 lassign $keep_core keep_core_x0 keep_core_y0 keep_core_x1 keep_core_y1
 set keep_area [expr {[um [expr {$keep_core_x1 - $keep_core_x0}]] * [um [expr {$keep_core_y1 - $keep_core_y0}]]}]
 set plan_utilization    [expr {100.0 * ($cell_area + $macro_area) / ($core_area - $keep_area)}]
+set bare_utilization    [expr {100.0 * ($cell_area - $spare_area + $macro_area) / ($core_area - $keep_area)}]
 set signoff_utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
 lassign [dict get $target_utilization $revision] low high
 figure placed_cells $cell_count
+figure placed_cells_without_spares [expr {$cell_count - $spare_count}]
+figure spare_cells $spare_count [judge {$spare_count > 0}]
 figure cell_area_um2 [format "%.1f" $cell_area]
+figure spare_area_um2 [format "%.1f" $spare_area]
 figure macro_area_um2 [format "%.1f" $macro_area]
 figure tap_area_um2 [format "%.1f" $tap_area]
 figure core_less_keep_out_um2 [format "%.1f" [expr {$core_area - $keep_area}]]
 figure utilization_plan_pct [format "%.2f" $plan_utilization] \
     [judge {$plan_utilization >= $low && $plan_utilization <= $high}]
+figure utilization_plan_without_spares_pct [format "%.2f" $bare_utilization]
 figure utilization_signoff_pct [format "%.2f" $signoff_utilization]
+
+# ------------------------------------------------------------------
+# Spare reach: each register to the centre of its nearest spare group
+# ------------------------------------------------------------------
+
+set group_points {}
+set registers {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set point [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    if {[regexp "^${spare_prefix}(.+_\[0-9\]+)_" [$inst getName] -> group]} {
+        dict lappend group_points $group $point
+    } elseif {[regexp $spare_register_masters [[$inst getMaster] getName]]} {
+        lappend registers $point
+    }
+}
+set centres {}
+dict for {group points} $group_points {
+    set sx 0.0
+    set sy 0.0
+    foreach point $points {
+        set sx [expr {$sx + [lindex $point 0]}]
+        set sy [expr {$sy + [lindex $point 1]}]
+    }
+    lappend centres [list [expr {$sx / [llength $points]}] [expr {$sy / [llength $points]}]]
+}
+set reach 0.0
+foreach point $registers {
+    lassign $point x y
+    set nearest Inf
+    foreach centre $centres {
+        lassign $centre cx cy
+        set nearest [expr {min($nearest, hypot($x - $cx, $y - $cy))}]
+    }
+    set reach [expr {max($reach, $nearest)}]
+}
+figure spare_groups [llength $centres] [judge {[llength $centres] > 0}]
+figure spare_reach_um [format "%.1f" [um $reach]] [judge {[um $reach] <= $target_spare_reach}]
 
 # ------------------------------------------------------------------
 # Pins: side, layer, order and the keep-out edges
@@ -409,11 +459,36 @@ proc buffered_nets {net} {
     return $nets
 }
 
-set scan_flops [dict create]
-foreach inst [$block getInsts] {
-    if {[$inst findITerm SI] ne "NULL"} {
-        dict set scan_flops $inst 0
+proc driver_master {net} {
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                return [[[$iterm getInst] getMaster] getName]
+            }
+        }
     }
+    return ""
+}
+
+# Spare flops stay off the chains until an ECO takes them, with their
+# scan inputs tied low.
+set scan_flops [dict create]
+set spare_flops 0
+set spare_flops_untied 0
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SI] eq "NULL"} {
+        continue
+    }
+    if {[string match $spare_prefix* [$inst getName]]} {
+        incr spare_flops
+        foreach pin {SI SE} {
+            if {![regexp {^TIELO} [driver_master [[$inst findITerm $pin] getNet]]]} {
+                incr spare_flops_untied
+            }
+        }
+        continue
+    }
+    dict set scan_flops $inst 0
 }
 
 set scan_en_nets [buffered_nets [[$block findBTerm scan_en] getNet]]
@@ -474,6 +549,8 @@ figure chains_complete $chains_found [judge {$chains_found == $target_chains}]
 figure chains_crossing_clocks $crossings [judge {$crossings == 0}]
 figure scan_flops_unchained [expr {[dict size $scan_flops] - $chained}] [judge {[dict size $scan_flops] == $chained}]
 figure scan_enable_misses $bad_links [judge {$bad_links == 0}]
+figure spare_flops_off_chain $spare_flops
+figure spare_scan_pins_untied $spare_flops_untied [judge {$spare_flops_untied == 0}]
 
 set plain_flops 0
 foreach inst [$block getInsts] {

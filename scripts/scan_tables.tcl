@@ -158,13 +158,22 @@ for {set index 0} {$index < $chain_count} {incr index} {
 }
 set total $offset
 
-# Every scan register of the netlist must lie on a chain
+# Every scan register of the netlist must lie on a chain, but the spare
+# flops, which stay off the chains until an ECO takes one.
+source flow/settings.tcl
 set unchained {}
+set spares 0
 dict for {name connected} $pins {
     if {"SI" in $connected && ![dict exists $chain_seen $name]} {
-        lappend unchained $name
+        if {[string match $spare_prefix* $name]} {
+            incr spares
+        } else {
+            lappend unchained $name
+        }
     }
 }
+puts "scan_tables: $spares spare flops are on no chain"
+
 if {[llength $unchained] > 0} {
     fail "[llength $unchained] scan registers are on no chain, among them [lindex $unchained 0]"
 }
