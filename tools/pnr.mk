@@ -13,17 +13,18 @@ PNR_DESIGN  := mcb_$(REVISION)
 PNR_DIR     := build/$(PNR_DESIGN)
 PNR_NETLIST := $(PNR_DIR)/synth/mcb.v
 PNR_SCRIPTS := flow/settings.tcl flow/scan.tcl
-PNR_STAGES  := floorplan pdn place cts route eco
+PNR_STAGES  := floorplan pdn place spares cts route eco
 
 LAYPNR   := DESIGN=$(PNR_DESIGN) BUILD_DIR=$(PNR_DIR) FLOW_HOOKS=tools/hooks laypnr -exit
 OPENROAD := DESIGN=$(PNR_DESIGN) BUILD_DIR=$(PNR_DIR) openroad -exit
 
-.PHONY: floorplan pdn place cts route eco final handoff picture check-floorplan check-floorplan-cases \
+.PHONY: floorplan pdn place spares cts route eco final handoff picture check-floorplan check-floorplan-cases \
         clock-report clock-report-case $(addprefix redo-,$(PNR_STAGES)) redo-final
 
 floorplan: $(PNR_DIR)/floorplan/mcb.odb
 pdn:       $(PNR_DIR)/pdn/mcb.odb
 place:     $(PNR_DIR)/place/mcb.odb $(PNR_DIR)/place/floorplan.png
+spares:    $(PNR_DIR)/spares/mcb.odb
 cts:       $(PNR_DIR)/cts/mcb.odb
 route:     $(PNR_DIR)/route/mcb.odb
 eco:       $(PNR_DIR)/eco/mcb.odb
@@ -51,8 +52,13 @@ $(PNR_DIR)/place/mcb.odb: $(call stamped,flow/place.tcl $(PNR_SCRIPTS) constrain
 	$(call run_stage,place)
 	grep -h -e '^check:' -e '^worst slack' -e '^tns' -e '^scan:' $(PNR_DIR)/place/place.log
 
+$(PNR_DIR)/spares/mcb.odb: $(call stamped,flow/spares.tcl $(PNR_SCRIPTS) constraints/func.sdc) \
+                           $(PNR_DIR)/place/mcb.odb
+	$(call run_stage,spares)
+	grep -h -e '^spares:' -e '^worst slack' -e '^tns' $(PNR_DIR)/spares/spares.log
+
 $(PNR_DIR)/cts/mcb.odb: $(call stamped,flow/cts.tcl tools/hooks/cts.tcl $(PNR_SCRIPTS) constraints/func.sdc) \
-                        $(PNR_DIR)/place/mcb.odb
+                        $(PNR_DIR)/spares/mcb.odb
 	$(call run_stage,cts)
 	grep -h -e '^cts:' -e '^worst slack' -e '^tns' $(PNR_DIR)/cts/cts.log
 
@@ -245,25 +251,30 @@ $(PNR_DIR)/final/routing.png: $(call stamped,flow/picture.tcl) $(PNR_DIR)/final/
 	PICTURE_STAGE=final PICTURE_VIEW=routing $(PICTURE) > $(PNR_DIR)/final/picture.log 2>&1 \
 	  || { tail -n 20 $(PNR_DIR)/final/picture.log; exit 1; }
 
-picture: $(PNR_DIR)/place/floorplan.png $(PNR_DIR)/final/routing.png
+$(PNR_DIR)/spares/spares.png: $(call stamped,flow/picture.tcl) $(PNR_DIR)/spares/mcb.odb
+	PICTURE_STAGE=spares PICTURE_VIEW=spares $(PICTURE) > $(PNR_DIR)/spares/picture.log 2>&1 \
+	  || { tail -n 20 $(PNR_DIR)/spares/picture.log; exit 1; }
+	grep -h '^picture:' $(PNR_DIR)/spares/picture.log
 
-check-floorplan: $(PNR_DIR)/place/mcb.odb
-	$(OPENROAD) -no_splash scripts/check_floorplan.tcl > $(PNR_DIR)/place/check_floorplan.log 2>&1; \
-	  status=$$?; grep -v -e '^\[' -e '^read ' $(PNR_DIR)/place/check_floorplan.log; exit $$status
+picture: $(PNR_DIR)/place/floorplan.png $(PNR_DIR)/spares/spares.png $(PNR_DIR)/final/routing.png
 
-# Each case is a sed edit of the placed DEF whose "# expect:" line names the
+check-floorplan: $(PNR_DIR)/spares/mcb.odb
+	$(OPENROAD) -no_splash scripts/check_floorplan.tcl > $(PNR_DIR)/spares/check_floorplan.log 2>&1; \
+	  status=$$?; grep -v -e '^\[' -e '^read ' $(PNR_DIR)/spares/check_floorplan.log; exit $$status
+
+# Each case is a sed edit of the placed DEF with its spares whose "# expect:" line names the
 # figure that the check must report as a miss.
-check-floorplan-cases: $(PNR_DIR)/place/mcb.odb
+check-floorplan-cases: $(PNR_DIR)/spares/mcb.odb
 	@for edit in tests/cases/floorplan_*.sed; do \
 	  expect=$$(sed -n 's/^# expect: //p' $$edit); \
-	  sed -f $$edit $(PNR_DIR)/place/mcb.def > $(PNR_DIR)/place/case.def; \
-	  CHECK_DEF=$(PNR_DIR)/place/case.def $(OPENROAD) -no_splash scripts/check_floorplan.tcl \
-	    > $(PNR_DIR)/place/case.log 2>&1; \
+	  sed -f $$edit $(PNR_DIR)/spares/mcb.def > $(PNR_DIR)/spares/case.def; \
+	  CHECK_DEF=$(PNR_DIR)/spares/case.def $(OPENROAD) -no_splash scripts/check_floorplan.tcl \
+	    > $(PNR_DIR)/spares/case.log 2>&1; \
 	  status=$$?; \
-	  if [ $$status -eq 0 ] || [ -z "$$expect" ] || ! grep -q "^$$expect.*MISS$$" $(PNR_DIR)/place/case.log; then \
+	  if [ $$status -eq 0 ] || [ -z "$$expect" ] || ! grep -q "^$$expect.*MISS$$" $(PNR_DIR)/spares/case.log; then \
 	    echo "$$edit: exit $$status, no miss of '$$expect'"; exit 1; \
 	  fi; \
-	  echo "$$edit: rejected"; grep "^$$expect.*MISS$$" $(PNR_DIR)/place/case.log | sed 's/^/  /'; \
+	  echo "$$edit: rejected"; grep "^$$expect.*MISS$$" $(PNR_DIR)/spares/case.log | sed 's/^/  /'; \
 	done
 
 # ------------------------------------------------------------------
