@@ -82,13 +82,8 @@ signoff-level: final check-floorplan check-xprop
 	exit $$failed
 
 # ------------------------------------------------------------------
-# Supply feed
+# Static IR drop map
 # ------------------------------------------------------------------
-
-.PHONY: feed-points
-
-feed-points: build/$(LEVEL)/pdn/mcb.odb
-	@DESIGN=$(LEVEL) openroad -no_splash -exit scripts/feed_points.tcl 2>&1 | grep -e '^#' -e '^sources' -e '^ ' -e '^\]'
 
 # A picture of each rail's drop from the sign-off IR check's voltage files,
 # a reading aid for the drop map (scripts/drop_map.py). The check runs at

@@ -259,8 +259,8 @@ $(PNR_DIR)/spares/spares.png: $(call stamped,flow/picture.tcl) $(PNR_DIR)/spares
 picture: $(PNR_DIR)/place/floorplan.png $(PNR_DIR)/spares/spares.png $(PNR_DIR)/final/routing.png
 
 check-floorplan: $(PNR_DIR)/spares/mcb.odb
-	$(OPENROAD) -no_splash scripts/check_floorplan.tcl > $(PNR_DIR)/spares/check_floorplan.log 2>&1; \
-	  status=$$?; grep -v -e '^\[' -e '^read ' $(PNR_DIR)/spares/check_floorplan.log; exit $$status
+	$(LAYPNR) -no_splash scripts/check_floorplan.tcl > $(PNR_DIR)/spares/check_floorplan.log 2>&1; \
+	  status=$$?; grep -v -e '^\[' -e '^read ' -e '^generated-by' $(PNR_DIR)/spares/check_floorplan.log; exit $$status
 
 # Each case is a sed edit of the placed DEF with its spares whose "# expect:" line names the
 # figure that the check must report as a miss.
@@ -268,7 +268,7 @@ check-floorplan-cases: $(PNR_DIR)/spares/mcb.odb
 	@for edit in tests/cases/floorplan_*.sed; do \
 	  expect=$$(sed -n 's/^# expect: //p' $$edit); \
 	  sed -f $$edit $(PNR_DIR)/spares/mcb.def > $(PNR_DIR)/spares/case.def; \
-	  CHECK_DEF=$(PNR_DIR)/spares/case.def $(OPENROAD) -no_splash scripts/check_floorplan.tcl \
+	  CHECK_DEF=$(PNR_DIR)/spares/case.def $(LAYPNR) -no_splash scripts/check_floorplan.tcl \
 	    > $(PNR_DIR)/spares/case.log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] || [ -z "$$expect" ] || ! grep -q "^$$expect.*MISS$$" $(PNR_DIR)/spares/case.log; then \
@@ -283,6 +283,8 @@ check-floorplan-cases: $(PNR_DIR)/spares/mcb.odb
 
 # Insertion delay and skew of each clock on the routed layout. A sink that
 # no clock reaches fails the report, as the case with a cut leaf pin shows.
+# OpenROAD runs it because laypnr, from the same SPEF, put the arrivals at
+# TT and FF up to 6.2 ps later than the timer that sign-off uses.
 clock-report: $(PNR_DIR)/final/mcb.def
 	$(OPENROAD) -no_splash scripts/clock_report.tcl > $(PNR_DIR)/final/clock_report.log 2>&1; \
 	  status=$$?; grep -v -e '^\[' -e '^read ' -e '^OpenROAD' -e '^Features' -e 'license' \
@@ -299,3 +301,11 @@ clock-report-case: $(PNR_DIR)/final/mcb.def
 	  echo "$$edit: exit $$status, without '$$expect'"; exit 1; \
 	fi; \
 	echo "$$edit: rejected"; grep "$$expect" $(PNR_DIR)/final/clock_case.log | sed 's/^/  /'
+
+# ------------------------------------------------------------------
+# Supply feed points
+# ------------------------------------------------------------------
+
+.PHONY: feed-points
+feed-points: $(PNR_DIR)/pdn/mcb.odb
+	@set -o pipefail; $(LAYPNR) -no_splash scripts/feed_points.tcl 2>&1 | grep -e '^#' -e '^sources' -e '^ ' -e '^\]'

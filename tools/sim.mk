@@ -25,7 +25,10 @@ SIM_KIT_SEQ   = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT
 
 SIM_VERILATOR = $(SIM_OUT)/verilator/mcb_tb
 
-.PHONY: sim sim-build sim-poppy sim-starts check-cdc check-cdc-case check-handshake check-handshake-case check-bench-cases
+# Every run in both simulators, each with its own verdicts and figures
+sim: sim-verilator sim-poppy
+
+.PHONY: sim sim-build sim-verilator sim-poppy sim-starts check-cdc check-cdc-case check-handshake check-handshake-case check-bench-cases
 
 # ------------------------------------------------------------------
 # Verilator, as sign-off runs the bench
@@ -40,7 +43,8 @@ $(SIM_VERILATOR): $(SIM_SOURCES) $(SIM_ICG_MODEL) $(SIM_DESIGN)
 
 sim-build: $(SIM_VERILATOR)
 
-sim: $(SIM_VERILATOR)
+sim-verilator: $(SIM_VERILATOR)
+	@echo "sim-verilator: $(SIM_DESIGN)"
 	@$(call SIM_LIST,$(SIM_OUT)/verilator)
 	@failed=0; \
 	while read -r args; do \
@@ -62,6 +66,7 @@ sim: $(SIM_VERILATOR)
 # ------------------------------------------------------------------
 
 sim-poppy: $(SIM_SOURCES) $(SIM_DESIGN)
+	@echo "sim-poppy: $(SIM_DESIGN)"
 	@mkdir -p $(SIM_OUT)/poppy
 	@$(call SIM_LIST,$(SIM_OUT)/poppy)
 	@failed=0; \
@@ -78,6 +83,7 @@ sim-poppy: $(SIM_SOURCES) $(SIM_DESIGN)
 	    echo "FAIL $$name: exit $$status, $$(tail -n 1 $(SIM_OUT)/poppy/$$name.log)"; failed=1; \
 	  fi; \
 	done < $(SIM_OUT)/poppy/runs.txt; \
+	grep -h '^FIGURE' $(SIM_OUT)/poppy/*.log; \
 	exit $$failed
 
 # The same runs from random register contents in the design, as a
