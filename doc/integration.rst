@@ -245,7 +245,8 @@ All                                                     10,938      12,451
 =====  ============  ===============  ================  ==========  ==========
 
 The longest chain sets the shift of one pattern, 721 cycles (7.2 us at 100 MHz) in the base and 820
-cycles (8.2 us) in the final.
+cycles (8.2 us) in the final. The spare flip-flops (108 in the base, 122 in the final, section 10)
+are on no chain.
 
 7 Power
 =======
@@ -521,3 +522,89 @@ reset the monitors are stopped, and the pins stay at 0 until software sets a win
 
 The views of section 8 describe one layout and are exchanged as one set. The scan patterns change
 with the chains, and the test program needs those of the revision in the chip.
+
+10 Spare Cells and Chip-Level ECO
+=================================
+
+Both revisions carry spare cells for an ECO in metal and vias alone after the base layers are
+fixed. They are described in the Iller-MCB Block Specification, section 6.5. The chip needs the
+items below to keep them and to use them.
+
+10.1 Names and Protection
+-------------------------
+
+Every spare cell, tie cell and tie net of the block is named with the prefix ``spare_``. A spare is
+named ``spare_<region>_<group>_<cell>_<index>`` (``spare_barrier_07_nand2_1``), the tie of its group
+``spare_<region>_<group>_tie`` and the tie net ``spare_<region>_<group>_tie_lo``. The names stand in
+the hand-off netlist, the DEF and the SPEF, below the block's instance name at the chip level. The
+chip's own optimization must leave them alone, for instance with ``set_dont_touch`` on
+``<block>/spare_*`` cells and nets, because their outputs are open and their inputs are constant,
+which a sweep of dead logic would remove.
+
+10.2 Mix and Count
+------------------
+
+Each group holds the cells below and one TIELOx1 for all 32 of their inputs. The outputs are open.
+The counts are those of run R9.
+
+==============  =========  ==========  ==========
+Cell            In group   Base        Final
+==============  =========  ==========  ==========
+INVx1           2          108         122
+NAND2x1         2          108         122
+NOR2x1          2          108         122
+AND2x2          1          54          61
+OR2x2           1          54          61
+XOR2x2          1          54          61
+XNOR2x2         1          54          61
+AO22x1          1          54          61
+OAI22x1         1          54          61
+SDFHx1          2          108         122
+TIELOx1         1          54          61
+All             15         810         915
+==============  =========  ==========  ==========
+
+Every cell is LVT (``_ASAP7_75t_L``). The spare flip-flops are clocked from the core tree, ungated,
+except those of one group in the north of the base and two in the final, which take the fabric
+clock because the registers around them do. Their data, scan-enable and scan inputs are tied low,
+and they are on no scan chain.
+
+10.3 Places and Reach
+---------------------
+
+The groups stand at the centres of the clusters of registers and logic of each region, along the
+data flow. The table gives their number and where they lie. The centre of every group, with its
+region and clock, is listed in ``doc/spares_base.csv`` and ``doc/spares_final.csv``, which the
+spares stage of the flow wrote in run R9.
+
+=============================  ======  ======  ===================================================
+Region                         Base    Final   Where the groups lie
+=============================  ======  ======  ===================================================
+Ingress                        17      17      South strip below the macros, and the head-queue
+                                               band above them
+Arbiter and crossbar           1       1       South centre, above the macro band
+Egress, west                   4       3       Beside the unit 0 to 3 pins
+Egress, east                   3       4       Beside the unit 4 to 7 pins
+Barrier slots                  25      26      North-west and north-east quarters, and the west
+                                               and east strips
+Port monitors                  --      4       Near the monitor registers (final only)
+Registers, AHB-Lite, FIFOs     4       6       North centre
+=============================  ======  ======  ===================================================
+
+The reach, the distance from any register to the centre of its nearest group, is 24.9 um in the
+base and 23.1 um in the final (run R9), against the plan's bound of 30 um. A fix that needs more
+cells of one function than the nearest group holds takes them from the next group, at a longer
+wire.
+
+10.4 An ECO in Metal
+--------------------
+
+The block's own flow has a scripted metal-only ECO stage on the routed database, described in the
+project's README. A change is given as a list of new gates and connections, drawn from the edited
+netlist. Each new gate takes the nearest free spare of its function, its inputs are cut from the
+tie net, and the changed nets are routed again. The stage adds, removes, moves and resizes no cell
+and leaves the fill as it was, so the base layers do not change. It refuses a change that needs a
+cell with no free spare of its function within reach. A fix is made by the block's owner on the
+block's database, and the chip receives new views of the block with the same LEF footprint and
+pins.
+

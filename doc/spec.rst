@@ -506,6 +506,111 @@ North  AHB-Lite, events, clocks,  M5, M7  170 um  135   3,098
 
 The east edge is the fullest at 48%, because the keep-out shortens it by 25 um.
 
+6.5 Spare Cells
+---------------
+
+Both revisions carry spare cells, so that a fault found after the base layers are fixed can be
+mended in metal and vias alone. The spares are added by the layout flow, not by the RTL, and they
+change no function. They are placed in groups of 14 spare cells and one tie cell, which are
+inserted by a stage of their own after placement and ahead of the clock tree. At that point the
+tree can take the spare flip-flops as sinks, and routing wires the tie nets with the rest.
+
+Each group holds the cells that a late fix most often needs, taken from the design's own netlist.
+There, inverters, two-input NOR and AND gates, AND-OR gates and scan flip-flops make up most of the
+cells, and XOR and XNOR gates form the parity and compare bits. The mix of one group is given in
+the table below.
+
+==============  =====  ==================================================================
+Cell            Count  Use in a fix
+==============  =====  ==================================================================
+INVx1           2      An inverted polarity, or the select of a mux leg
+NAND2x1         2      A term added to a decode or an enable
+NOR2x1          2      A term added to a decode or an enable, in the other polarity
+AND2x2          1      An extra gate on an enable or a synchronous clear
+OR2x2           1      An extra condition in a set or a valid
+XOR2x2          1      A compare bit, or an inverted polarity under control
+XNOR2x2         1      An equality bit of a changed compare
+AO22x1          1      A mux leg, with an inverter on its select (the library has no mux)
+OAI22x1         1      An enable and a clear combined in one stage
+SDFHx1          2      A missing register
+TIELOx1         1      The tie of every input of the group
+==============  =====  ==================================================================
+
+The spare flip-flops are the design's own register type, the LVT scan flip-flop SDFHx1. The
+design's registers have no asynchronous reset, since each reset is synchronous through the logic
+(section 4.2), so a spare flip-flop takes its reset from a spare AND or NOR gate on its data input,
+as the other registers do. Every spare is LVT, the flavour of 96% of the cells and of the paths
+around the groups. The drive strengths are those that the netlist uses most, because an ECO in
+metal cannot resize a cell.
+
+The quantity follows one rule. The groups number 2% of the logic cells placed before the spares
+(ties and taps excluded), divided by the 15 cells of a group. The plan's utilization bound, 43% on
+the base and 47% on the final, caps the count, and the flow reports both. The rule's count fitted
+on both levels, as the table below shows for run R9.
+
+==================================  ===============  ===============
+Figure                              Base             Final
+==================================  ===============  ===============
+Logic cells before the spares       40,455           45,483
+Groups by the rule                  54               61
+Groups that fit under the bound     87               101
+Spare and tie cells                 810              915
+Spare flip-flops                    108              122
+Area of the spares                  107.1 um2        121.0 um2
+Utilization without the spares      42.40%           46.28%
+Utilization with the spares         42.86%           46.80%
+Reach, worst register               24.9 um          23.1 um
+==================================  ===============  ===============
+
+The groups are placed along the data flow, not on a grid. The stage finds each region's registers
+by name, and gives each logic cell to the region that owns most registers within 10 um of it.
+Each region then gets a share of the groups in proportion to its cells, at least one, and its
+cells are split into that many clusters by k-means. A group is placed at the centre of each
+cluster. A centre that falls on a macro, its halo or its channel, which hold the hold buffers, or
+within 1 um of the keep-out, moves to the nearest free point. The regions and their groups are
+listed below.
+
+=============================  ==========================================  ======  ======
+Region                         Registers found by name                     Base    Final
+=============================  ==========================================  ======  ======
+Ingress band and south strip   ``gen_port[*].u_ingress``                   17      17
+Arbiter and crossbar           ``u_arbiter``                               1       1
+Egress, west unit pins         ``gen_unit[0..3].u_egress``                 4       3
+Egress, east unit pins         ``gen_unit[4..7].u_egress``                 3       4
+Barrier slots                  ``gen_unit[*].u_barrier``                   25      26
+Port monitors (final)          ``gen_*_monitor[*].u_monitor``              --      4
+Registers, AHB-Lite, FIFOs     ``u_regs``, ``u_ahb_slave``, FIFOs          4       6
+=============================  ==========================================  ======  ======
+
+The crossbar has no register of its own, so its gates count to the regions whose registers lie
+around them. The reach is the distance from any register to the centre of its nearest group, and
+it must not exceed 30 um. At the platform's wire estimate, 30 um of wire adds about 5 fF and 1 kOhm
+to a net, a few picoseconds at SS. The floorplan check measures the reach and the utilization with
+and without the spares on the placed layout.
+
+All inputs of a group are tied low through the group's single tie cell, 32 pins on one net that
+stays inside the group. Cutting a tie pin is an ECO's first step, and it then touches only a short
+net within a few microns. A tie for each spare would add 756 cells on the base for no gain. The
+outputs are left open.
+
+The spare flip-flops are clocked from the core tree, or from the fabric tree in the one northern
+group (two on the final) whose nearest registers are clocked by ``hclk``. Each is ungated, so it
+works under any enable that a fix gives it. The 108 clock pins of the base add about 0.5 fF each to
+the leaves, and the tree builder balances them as sinks. A tied clock would save that power and
+leave the tree as it was, but a fix would then have to route a clock leaf to the flip-flop in metal,
+on a net that the tree had not balanced. The spare flip-flops are on no scan chain, with scan enable
+and scan input tied low. Each chain would lengthen by about seven flip-flops and carry registers that do
+nothing. A fix that takes a spare flip-flop leaves it outside scan, unless the fix also cuts it into
+a chain, which costs one link cut and two connections in metal.
+
+The spare gates, the tie cells and the tie nets are protected from sizing, buffering and removal
+by repair, from the stage that inserts them onward. The flip-flops are protected once the tree has
+been built, because a protected sink stops the tree builder. Every spare, tie and tie net is named
+with the prefix ``spare_``, as ``spare_<region>_<group>_<cell>_<index>``, its tie as
+``spare_<region>_<group>_tie`` and the tie net as ``spare_<region>_<group>_tie_lo``. Sign-off needs
+no entry for them: the structure check reads no constant or open port in them, and the equivalence
+check proves the netlist with the spares against the synthesized one.
+
 7 Power Grid and IR Drop
 ========================
 
