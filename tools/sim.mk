@@ -28,7 +28,7 @@ SIM_VERILATOR = $(SIM_OUT)/verilator/mcb_tb
 # Every run in both simulators, each with its own verdicts and figures
 sim: sim-verilator sim-poppy
 
-.PHONY: sim sim-build sim-verilator sim-poppy sim-starts check-cdc check-cdc-case check-handshake check-handshake-case check-bench-cases
+.PHONY: sim sim-build sim-verilator sim-poppy sim-starts power-window check-cdc check-cdc-case check-handshake check-handshake-case check-bench-cases
 
 # ------------------------------------------------------------------
 # Verilator, as sign-off runs the bench
@@ -266,3 +266,27 @@ check-bench-cases: $(SIM_SOURCES) $(SIM_ICG_MODEL) $(SIM_DESIGN)
 	  done; \
 	  echo "$$file: rejected"; grep -m 1 -F -- "$$expect" $$folder/verilator.log | sed 's/^/  /'; \
 	done
+
+# ------------------------------------------------------------------
+# Power over the workload's traffic, on the routed netlist
+# ------------------------------------------------------------------
+
+SIM_POWER_OUT     ?= build/power/mcb_$(REVISION)
+SIM_POWER_RUN     ?= build/signoff/mcb_$(REVISION)
+SIM_POWER_NETLIST ?= build/mcb_$(REVISION)/handoff/mcb.v
+
+# The routed netlist with the kit's cell models, from random register
+# contents, dumped whole. The workload's traffic is then cut out and timed
+# for power with the sign-off run's layout, extraction and port loads.
+power-window: $(CHECKS_CELLS) $(SIM_POWER_NETLIST) $(SIM_BENCH) $(SIM_MACROS)
+	@mkdir -p $(SIM_POWER_OUT)
+	poppy sim --timescale 1ns/1ps --top mcb_tb --threads $(SIM_THREADS) --seed 1 -nospecify \
+	  -initreg random:1 --x-initial 0 +incdir+tb $(SIM_DEFS) -v $(CHECKS_CELLS) $(SIM_MACROS) \
+	  $(SIM_POWER_NETLIST) $(SIM_BENCH) -vcd $(SIM_POWER_OUT)/workload.vcd \
+	  +test=workload +period_ns=$(SIM_PERIOD) > $(SIM_POWER_OUT)/workload.log 2>&1
+	@grep -q '^BENCH PASS' $(SIM_POWER_OUT)/workload.log || (tail -20 $(SIM_POWER_OUT)/workload.log; exit 1)
+	python3 scripts/vcd_window.py $(SIM_POWER_OUT)/workload.vcd $(SIM_POWER_OUT)/traffic.vcd \
+	  > $(SIM_POWER_OUT)/window.log && cat $(SIM_POWER_OUT)/window.log
+	POWER_RUN=$(SIM_POWER_RUN) POWER_VCD=$(SIM_POWER_OUT)/traffic.vcd \
+	  openroad -no_splash -no_init -threads 1 -exit scripts/power_window.tcl > $(SIM_POWER_OUT)/power.log 2>&1
+	@grep -v '^\[WARNING' $(SIM_POWER_OUT)/power.log
