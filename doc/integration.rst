@@ -313,6 +313,76 @@ R7 and R8). The drop of the chip grid up to the pads adds to it, so a cell of th
 the chip's drop at its pads plus at most 18.9 mV. The chip grid's share of any chip-level budget is
 that budget less 18.9 mV, whatever the block measured.
 
+7.3 Power of the Two Revisions
+------------------------------
+
+The sign-off power check takes the activity of every pin from one run of the testbench's workload
+on the routed netlist, simulated without cell delays, and averages it over the whole run from reset
+to the end. Each revision runs its own testbench. Both runs deliver the same traffic, 15,581 flits
+and 1,144 completions, but the run of the final lasts 1,114 core cycles longer (3,957 against 2,843
+cycles, 3,597 against 2,585 ns). The testbench of the final programs the thresholds and the window
+of the twelve monitors before the traffic and reads back their results after it over AHB-Lite, and
+the data path is idle in those cycles. The sign-off figures of run R8 (commit
+4c77b6f524aecb0657fe79d8936182c51d61ae09) are split below in mW, as the sign-off power report
+splits them. ``scripts/power_compare.py`` reads them from the run folders of the check.
+
+=========================================  ==========  ==========  ==========
+Sign-off power at SS, whole run            Base        Final       Change
+=========================================  ==========  ==========  ==========
+Register files, Liberty view               72.69       72.65       -0.04
+Register files, estimate of the limits     18.00       18.00       0.00
+Clock tree and clock gates                 4.66        4.07        -0.60
+Registers                                  10.66       9.40        -1.26
+Logic                                      7.66        6.62        -1.04
+Total                                      113.67      110.73      -2.95
+Internal power, without the estimate       84.58       82.75       -1.83
+Switching power                            8.85        7.63        -1.23
+Leakage power                              2.24        2.35        +0.11
+=========================================  ==========  ==========  ==========
+
+The Liberty view of the register file gives each macro 5.9 mW of internal power at its two clock
+pins, which toggle in every cycle whatever the traffic, so the macros draw the same in both runs.
+The registers, the logic and the clock tree draw less in the final because the same traffic is
+spread over 39% more time, and the gated register banks stop their clocks in the idle cycles.
+Leakage grows with the 11% more cells. The monitor cells themselves draw 0.64 mW averaged over the
+run of the final. The sign-off figures therefore compare two runs of different length and not the
+two revisions, and the energy per flit of the whole runs (18.86 pJ in the base, 25.57 pJ in the
+final) charges the idle cycles of the final to its flits.
+
+The two revisions are compared on like traffic with ``make power-window``. It runs the workload on
+the routed netlist with the kit's cell models, from random register contents and without cell
+delays as the sign-off activity, and cuts the run to its traffic, from the first arm or flit after
+the core reset to the last flit at the unit pins (``scripts/vcd_window.py``). The power over that
+window is then taken in OpenSTA with the layout, the SS extraction, the port loads and the power
+view of the register file from the run folder of the sign-off check (``scripts/power_window.tcl``),
+and the estimate of 1.5 mW a macro is added as the check adds it. The window is 2,128.473 ns long in
+both revisions and holds all 15,581 flits and 1,144 completions, 6.65 flits a cycle. Over the whole
+run the same method gives 95.68 mW in the base and 92.71 mW in the final, against 95.67 mW and
+92.73 mW from the sign-off check without the estimate. The figures below were made with the
+commands of ``make power-window`` on the files of run R8, and ``scripts/power_compare.py`` read
+them. They are in mW unless marked.
+
+=========================================  ==========  ==========  ==========
+Power at SS over the traffic               Base        Final       Change
+=========================================  ==========  ==========  ==========
+Register files, Liberty view               72.73       72.71       -0.02
+Registers and clock gates                  12.12       12.93       +0.81
+Logic and clock tree                       13.90       14.27       +0.37
+Register files, estimate of the limits     18.00       18.00       0.00
+Total                                      116.75      117.91      +1.16
+Monitor cells alone                        --          0.75        +0.75
+Energy per delivered flit                  15.95 pJ    16.11 pJ    +0.16 pJ
+Average power outside the traffic          99.31       100.32      +1.01
+=========================================  ==========  ==========  ==========
+
+On like traffic the monitors cost 1.16 mW at SS, 1.0% of the block, or 0.16 pJ for each delivered
+flit. The monitor cells draw 0.75 mW of it, and the rest of the block 0.41 mW more than in the
+base. Outside the traffic, with the clock running and the data path idle, the block draws about
+100 mW, of which 90.7 mW are the register files. Every figure of this section is an estimate. The
+register files have a typical-only view and are counted with 1.5 mW each on top of it, which makes
+90.7 mW of each total, and the activity comes from a run without cell delays, so glitch power is
+left out. The figures over the traffic are a reading aid for integration and not a sign-off result.
+
 8 Hand-off Views
 ================
 
@@ -481,6 +551,108 @@ Report                          Content
 ``liberty_<corner>.rpt``        Slack of every port from the timing model and from the
                                 netlist, with their difference
 ==============================  ==============================================================
+
+8.4 Hand-off Timing against Sign-off
+------------------------------------
+
+The load step times each revision with ``mcb.v``, ``mcb.spef`` and the SDC of the corner, and in
+run R8 (commit 4c77b6f524aecb0657fe79d8936182c51d61ae09) it read up to 7 ps less slack than the
+sign-off timing check on the same layout. The difference comes from the extraction. ``mcb.spef`` is
+the layout tool's own extraction, while the sign-off check extracts the routed layout again with
+OpenROAD's extractor, the kit's rule file and a resistance of its own for each via layer.
+
+``scripts/handoff_swap.tcl`` times the hand-off netlist in OpenSTA with the SPEF, the constraints or
+both taken from the sign-off run folder of the level. Its results on the files of run R8 are listed
+below in ps. With both inputs taken from sign-off, every figure equals the sign-off check's own
+within 0.01 ps, although the script reads the hand-off netlist and the kit's libraries unchanged.
+The sign-off layout database in place of ``mcb.v`` gave the same slack to 0.01 ps in the base at
+SS.
+
+=================  ========  ===========  ============  ==========  ===========
+Check              Hand-off  Sign-off     Sign-off      Due to      Due to
+                   views     SPEF         SPEF and SDC  extraction  constraints
+=================  ========  ===========  ============  ==========  ===========
+Base, setup SS     83.17     88.21        88.21         +5.04       0.00
+Base, hold SS      17.75     18.45        18.45         +0.70       0.00
+Base, setup FF     256.34    256.68       256.87        +0.34       +0.19
+Base, hold FF      5.41      5.27         4.80          -0.14       -0.47
+Final, setup SS    70.45     77.42        77.42         +6.97       0.00
+Final, hold SS     6.95      10.98        11.83         +4.03       +0.85
+Final, setup FF    276.18    277.22       277.70        +1.04       +0.48
+Final, hold FF     1.14      2.90         4.38          +1.76       +1.48
+=================  ========  ===========  ============  ==========  ===========
+
+The two SPEF files differ as listed below for the base, where the ratio is that of the hand-off
+file to the sign-off file (``scripts/spef_compare.py`` on the files of run R8). Pin capacitance is
+not in either file. The final revision gives the same ratios within 0.01, with 94.2 pF of wire
+capacitance against 86.4 pF.
+
+==============================  ======  ============  ============  ==========  ==========
+Nets, by sign-off capacitance   Nets    Hand-off      Sign-off      C ratio     R ratio
+==============================  ======  ============  ============  ==========  ==========
+Under 0.5 fF                    32,830  5.93 pF       4.98 pF       1.192       0.980
+0.5 to 1 fF                     5,664   4.54 pF       3.96 pF       1.147       0.983
+1 to 2 fF                       4,055   6.49 pF       5.81 pF       1.116       0.985
+2 to 5 fF                       5,828   21.55 pF      19.51 pF      1.104       0.983
+5 to 10 fF                      3,194   23.98 pF      22.31 pF      1.074       0.984
+10 fF and more                  1,457   24.90 pF      23.33 pF      1.067       0.984
+All nets                        53,028  87.38 pF      79.90 pF      1.094       0.983
+Clock nets                      726     3.64 pF       3.21 pF       1.134       0.980
+==============================  ======  ============  ============  ==========  ==========
+
+The hand-off file counts 35% of its capacitance as coupling and the sign-off file 48%. The timer
+counts coupling capacitance to ground in both, so only the total of each net matters. The larger
+capacitance of the hand-off file alone explains its setup figures. A copy of ``mcb.spef`` with each
+net's capacitance scaled to the sign-off total (``scripts/spef_compare.py --scale cap``) gave
+88.34 ps of setup slack at SS in the base (sign-off 88.21 ps), and a copy with each net's resistance
+scaled instead gave 83.10 ps (hand-off 83.17 ps).
+
+In both timings the worst setup paths at SS run from an error flag to its error counter in the
+register file. On the sign-off's worst path, ``u_regs.arm_busy_q[2]`` to ``u_regs.count[7][12]`` in
+the base and ``u_regs.no_credit_q[2]`` to ``u_regs.count[3][12]`` in the final, the slack that the
+hand-off views lose is split below in ps. Each stage of the data path drives 0 to 4% more load in
+the hand-off file, its output slew is 0.3 to 2.8% larger and its cell delay 0.05 to 0.72 ps
+longer, while the wire delays are the same within 0.04 ps. The clock tree nets carry 11 to 13% more
+capacitance, which moves both clock arrivals.
+
+=================================  ==========  ==========
+Slack lost in the hand-off views   Base        Final
+=================================  ==========  ==========
+Launch clock arrival               1.17        0.74
+Data path, cell delays             4.28        4.61
+Data path, wire delays             -0.03       -0.04
+Capture clock arrival              -0.39       1.60
+Clock reconvergence pessimism      -0.01       0.05
+Library setup time                 -0.01       0.00
+Total                              5.01        6.96
+=================================  ==========  ==========
+
+The derates are the same in both timings, 5% early and late on cells and nets and 10% on the
+register files, and neither worst path passes a register file. The 5% late derate applies to the
+longer delays as well, so it makes about 0.2 ps of the base's 4.28 ps. With the sign-off constraints
+on the hand-off SPEF, setup at SS does not move on either level.
+
+The part due to the constraints is in the port paths only. The project's constraints count each
+port budget from the clock arrival at a register near the mean arrival of its clock, and the
+hand-off SDC holds that register's arrival as a number measured on the layout tool's extraction
+(section 8.3). The sign-off check chooses the register and its arrival on its own extraction, so
+the two disagree by a few ps. In the final at FF the hand-off SDC counts from
+``gen_port[2].u_ingress.gen_entry[0].stored_data[76]`` at 136.01 ps, and sign-off from
+``gen_port[3].u_ingress.pin_header[8]`` at 137.50 ps.
+
+The worst hold paths of the final start at ``scan_in[12]`` and ``scan_in[13]``, which are long wires
+from the north edge. On these the hand-off file has less capacitance than the sign-off file (5.6 fF
+against 6.6 fF on ``scan_in[12]``), so the views time the input 5.0 ps faster at FF and, with the
+reference arrival, show 1.14 ps of hold slack where sign-off shows 7.70 ps on the same path. The
+worst hold path of sign-off, at ``scan_in[13]``, reads 3.61 ps in the views and 4.38 ps in
+sign-off.
+
+The hand-off views are thus pessimistic against sign-off by 5.0 ps (base) and 7.0 ps (final) for
+setup at SS, and by 3.2 ps for hold at FF in the final. In the base at FF they give the AHB-Lite
+input ``hwdata[11]`` 5.41 ps of hold slack where sign-off gives 4.80 ps. A chip that times the base
+with ``mcb.v`` and ``mcb.spef`` must keep 0.61 ps of hold margin at the AHB-Lite inputs, and one
+that times it with the Liberty views must keep it on top of the margins of section 8.2. A chip that
+needs the signed-off figures must time the block with the sign-off extraction of the same layout.
 
 9 Final Revision in Place of the Base
 =====================================
