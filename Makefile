@@ -81,6 +81,16 @@ signoff-level: final check-floorplan check-xprop
 	$(MAKE) handoff handoff-case || failed=1; \
 	exit $$failed
 
+# The metal-only ECO's rehearsal (tools/pnr.mk) has its own configuration,
+# with the base's limits and a [frozen] table. It is no release level and
+# stays out of make signoff.
+ECO_CHECKS       := frozen,equiv,rtl,timing,routing,drc,lvs
+ECO_SIGNOFF_JOBS ?= 3
+
+.PHONY: signoff-eco
+signoff-eco: eco-synth eco-metal
+	signoff run signoff/$(LEVEL)_eco.toml --only $(ECO_CHECKS) -j $(ECO_SIGNOFF_JOBS) --out build/signoff/$(LEVEL)_eco
+
 # ------------------------------------------------------------------
 # Static IR drop map
 # ------------------------------------------------------------------

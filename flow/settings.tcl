@@ -122,11 +122,13 @@ set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICG* *_ASAP7_75
 # One group holds the gates that late fixes take (a decode or enable term,
 # a polarity, a mux leg, a compare bit) and two of the design's own scan
 # flops, with one tie cell for all their inputs. The groups number 2% of
-# the logic cells, within the plan's utilization bound.
+# the logic cells, within the plan's utilization bound. The reach bounds
+# both the distance from a register to its nearest group and the distance
+# at which a metal-only ECO still takes a spare.
 set spare_prefix          spare_
 set spare_share           0.02
 set spare_max_utilization {base 43.0 final 47.0}
-set spare_reach_um        25.0
+set spare_reach_um        30.0
 set spare_tie_master      TIELOx1_ASAP7_75t_L
 set spare_group {
     inv   INVx1_ASAP7_75t_L   2
