@@ -92,13 +92,14 @@ define run_finish
 	grep -h -e '^final:' $(PNR_DIR)/final/finish.log
 endef
 
+# $(1) folder of mcb.def, which gets mcb.gds
 define run_stream
-	klayout -zz -r scripts/stream_gds.py -rd def_file=$(PNR_DIR)/final/mcb.def \
-	  -rd gds_file=$(PNR_DIR)/final/mcb.gds -rd tech_file=$(PNR_PLATFORM)/KLayout/asap7.lyt \
+	klayout -zz -r scripts/stream_gds.py -rd def_file=$(1)/mcb.def \
+	  -rd gds_file=$(1)/mcb.gds -rd tech_file=$(PNR_PLATFORM)/KLayout/asap7.lyt \
 	  -rd lef_files="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" -rd top=mcb -rd black_boxes='fakeregfile_.*' \
-	  > $(PNR_DIR)/final/stream.log 2>&1 \
-	  || { tail -n 20 $(PNR_DIR)/final/stream.log; rm -f $(PNR_DIR)/final/mcb.gds; exit 1; }
-	grep -h '^stream_gds:' $(PNR_DIR)/final/stream.log
+	  > $(1)/stream.log 2>&1 \
+	  || { tail -n 20 $(1)/stream.log; rm -f $(1)/mcb.gds; exit 1; }
+	grep -h '^stream_gds:' $(1)/stream.log
 endef
 
 $(PNR_DIR)/final/mcb.def: $(call stamped,flow/finish.tcl $(PNR_SCRIPTS)) $(PNR_DIR)/eco/mcb.odb
@@ -106,11 +107,73 @@ $(PNR_DIR)/final/mcb.def: $(call stamped,flow/finish.tcl $(PNR_SCRIPTS)) $(PNR_D
 
 # The register files have no layout of their own and stay empty cells.
 $(PNR_DIR)/final/mcb.gds: $(call stamped,scripts/stream_gds.py) $(PNR_DIR)/final/mcb.def
-	$(run_stream)
+	$(call run_stream,$(PNR_DIR)/final)
 
 redo-final:
 	$(run_finish)
-	$(run_stream)
+	$(call run_stream,$(PNR_DIR)/final)
+
+# ------------------------------------------------------------------
+# Metal-only ECO on the released layout
+# ------------------------------------------------------------------
+
+# A late change is made on the spare cells of the released layout, with no
+# cell added, removed, moved or resized. The RTL stays frozen: the change's
+# patch is applied to a copy, which synthesis turns into the target netlist
+# (synth.mk), and the change list maps the difference onto spare gates.
+ECO_NAME    ?= read_only_write
+ECO_LEVEL   := $(PNR_DESIGN)_eco
+ECO_DIR     := build/$(ECO_LEVEL)
+ECO_PATCH   := tests/cases/eco_$(ECO_NAME).patch
+ECO_CHANGES := tests/cases/eco_$(ECO_NAME).eco
+ECO_SOURCE  := $(ECO_DIR)/source
+ECO_NETLIST := $(ECO_DIR)/synth/mcb.v
+ECO_FINAL   := $(ECO_DIR)/final
+ECO_START   := $(PNR_DIR)/final/mcb.def $(PNR_DIR)/eco/mcb.odb
+
+.PHONY: eco-changes eco-metal eco-metal-case
+
+eco-metal: $(ECO_FINAL)/mcb.def $(ECO_FINAL)/mcb.gds
+
+# The change list is derived from the released netlist and the target, and
+# must equal the kept one, which the stage reads.
+eco-changes: $(ECO_NETLIST) $(PNR_DIR)/final/mcb.def
+	python3 scripts/eco_changes.py --libraries $(ECO_DIR)/synth/libraries.txt --routed $(PNR_DIR)/final/mcb.v \
+	  --target $(ECO_NETLIST) --out $(ECO_DIR)/changes.eco --name eco_$(ECO_NAME)
+	diff <(grep -v '^#' $(ECO_DIR)/changes.eco) <(grep -v '^#' $(ECO_CHANGES)) \
+	  || { echo "$(ECO_CHANGES) differs from the derived $(ECO_DIR)/changes.eco"; exit 1; }
+
+$(ECO_FINAL)/mcb.def: $(call stamped,flow/eco_metal.tcl $(PNR_SCRIPTS) constraints/func.sdc $(ECO_CHANGES)) \
+                      $(ECO_START)
+	mkdir -p $(ECO_FINAL)
+	ECO_CHANGES=$(ECO_CHANGES) ECO_DIR=$(ECO_FINAL) $(LAYPNR) flow/eco_metal.tcl > $(ECO_FINAL)/eco_metal.log 2>&1 \
+	  || { grep -v -e '^read ' -e '^\[INFO' $(ECO_FINAL)/eco_metal.log | tail -n 30; rm -f $@; exit 1; }
+	grep -h '^eco_metal:' $(ECO_FINAL)/eco_metal.log
+
+$(ECO_FINAL)/mcb.gds: $(call stamped,scripts/stream_gds.py) $(ECO_FINAL)/mcb.def
+	$(call run_stream,$(ECO_FINAL))
+
+# The stage must refuse a change that it cannot make in metal alone, and
+# fail when a cell moves. Each case has an "# expect:" line with the
+# stage's message. A change list (.eco) is run as the change, and an edit
+# (.tcl) is made during the ECO's own change as its hook.
+ECO_CASES := tests/cases/eco_spare_missing.eco tests/cases/eco_spare_far.eco tests/cases/eco_cell_moved.tcl
+
+eco-metal-case: $(ECO_START) $(ECO_CHANGES)
+	@failed=0; \
+	for case in $(ECO_CASES); do \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  out=$(ECO_DIR)/case/$$(basename $$case | sed 's/\.[a-z]*$$//'); \
+	  mkdir -p $$out; \
+	  if [ "$${case##*.}" = tcl ]; then changes=$(ECO_CHANGES); hook=$$case; else changes=$$case; hook=; fi; \
+	  ECO_CHANGES=$$changes ECO_HOOK=$$hook ECO_DIR=$$out $(LAYPNR) flow/eco_metal.tcl > $$out/eco_metal.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] || [ -z "$$expect" ] || ! grep -q "$$expect" $$out/eco_metal.log; then \
+	    echo "$$case: exit $$status, without '$$expect'"; failed=1; continue; \
+	  fi; \
+	  echo "$$case: failed as expected"; grep "$$expect" $$out/eco_metal.log | sed 's/^/  /'; \
+	done; \
+	exit $$failed
 
 # ------------------------------------------------------------------
 # Hand-off views
