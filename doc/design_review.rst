@@ -189,8 +189,8 @@ below after the review. Each changed the specification and not the hardware.
 ===========================
 
 The cases below were worked through after the first sign-off runs, in the barrier, the
-clock-crossing FIFOs, the monitors of the final revision and the hand-off views. R21 was found by the handshake model
-of the Iller-MCB Block Specification, section 10.3. Each is reviewed in the same way as the findings
+clock-crossing FIFOs, the monitors of the final revision, the hand-off views and the spare cells.
+R21 was found by the handshake model of the Iller-MCB Block Specification, section 10.3. Each is reviewed in the same way as the findings
 above.
 
 .. list-table::
@@ -288,3 +288,26 @@ above.
      - ``tests/cases/icg_held_open.tcl`` (one gate, one flop), the load step of ``make handoff``
        (run R8: every register clocked in every report) and ``make handoff-case`` (the SDC with the
        port's case value is rejected on both levels)
+   * - R23
+     - The block had no spare cell. A fault found after the base layers are fixed, such as a decode
+       term or an enable gate that the RTL got wrong, needs a new cell, so every mask would be
+       made again. The timing ECO stage mends slack by adding cells, and no stage could map a
+       change onto cells that already stand.
+     - medium
+     - A spares stage after placement places 54 groups (base) and 61 (final) of 14 spare cells and
+       a tie along the data flow, at 2% of the logic cells within the utilization bound, with the
+       spare flip-flops on the core tree. A metal-only ECO stage maps each new gate of a change onto
+       the nearest free spare of its function and refuses a change that needs a new cell.
+     - ``make check-floorplan`` (reach and spare scan pins, with ``tests/cases/floorplan_spare_*``),
+       run R9 (SIGNOFF PASS on both levels with the spares), run R10 (the ECO stage on R9's base,
+       judged with ``[frozen]`` base layers against the patched RTL) and its refusal cases
+   * - R24
+     - The hand-off views read 3 to 7 ps less setup slack than sign-off on the same layout, and the
+       cause was not known. A chip that times the block with them could not tell whether the
+       difference hides a fault or only margin.
+     - low
+     - None in the layout. The difference was traced to the layout tool's extraction, which gives
+       9% more wire capacitance than sign-off's. The integration notes state it, and name the 0.61
+       ps of hold at ``hwdata[11]`` where the views were optimistic in run R8.
+     - Iller-MCB Integration Notes, section 8.4 (run R8's files, one input swapped at a time), and
+       run R9's load step (5.2 and 3.4 ps at SS)

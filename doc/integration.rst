@@ -77,23 +77,24 @@ has a small tree of its own in the north centre. ``make clock-report`` gives the
 (the mean clock arrival at the registers) and the skew (the spread from the first to the last
 register) of each clock at the SS, TT and FF corners of the routed layout, and the timing reports of
 the hand-off views give the same for each mode (section 8.3). The table below holds the figures of
-runs R6 and R8, whose layouts are the same, in ps, for the registers of each clock.
+run R9 (commit d828bd7), the layouts of release 1.1 with their spare cells, in ps, for the registers
+of each clock.
 
 ============  ======  ==========  ==========  ==========  ==========
 Clock         Corner  Insertion,  Skew,       Insertion,  Skew,
                       base        base        final       final
 ============  ======  ==========  ==========  ==========  ==========
-``core_clk``  SS      279.4       15.5        250.5       24.8
-``core_clk``  TT      207.3       12.9        180.7       18.0
-``core_clk``  FF      165.3       12.9        141.3       16.3
-``hclk``      SS      82.2        2.2         93.7        1.7
-``hclk``      TT      58.6        2.3         67.9        1.3
-``hclk``      FF      45.1        2.3         53.6        1.2
+``core_clk``  SS      280.3       21.0        256.6       15.0
+``core_clk``  TT      202.0       15.7        183.9       13.9
+``core_clk``  FF      157.3       15.9        142.5       13.5
+``hclk``      SS      79.5        2.2         96.7        1.5
+``hclk``      TT      56.7        2.2         69.6        1.8
+``hclk``      FF      43.7        2.2         54.3        2.3
 ============  ======  ==========  ==========  ==========  ==========
 
-The clock pins of the twelve macros arrive within 2 ps of the registers' mean at SS on the base and
-within 5 ps on the final. The Liberty views give each clock's latency at their own corner. The
-final's core tree is 29 ps shorter at SS than the base's, so a chip that takes the final in place of
+The clock pins of the twelve macros arrive within 1 ps of the registers' mean at SS on the base and
+within 3 ps on the final. The Liberty views give each clock's latency at their own corner. The
+final's core tree is 24 ps shorter at SS than the base's, so a chip that takes the final in place of
 the base must time its core-clock ports again with the final's views.
 
 3 Resets and Power-Up
@@ -219,8 +220,8 @@ fabric domain, so no chain crosses clocks. In mode ``shift``, ``scan_en`` is 1, 
 data inverts at each register along a chain, and a chain of odd length shifts out the complement of
 the bits shifted in. No chain ends on the first stage of a synchronizer.
 
-The lengths come from the stitching report of runs R6 and R8 (commits fce4d9b and 4c77b6f, the same
-layouts).
+The lengths come from the stitching report of run R9 (commit d828bd7), the same as in runs R6 and
+R8, because the chains are stitched before the spare cells are placed.
 
 =====  ============  ===============  ================  ==========  ==========
 Chain  Clock         Input            Output            Base        Final
@@ -263,11 +264,11 @@ an estimate. The workload sets the activity of every pin of the routed netlist (
 ============================================  ==========  ==========  =====
 Figure                                        Base        Final       Run
 ============================================  ==========  ==========  =====
-Power at the workload, SS                     113.7 mW    110.7 mW    R8
-Part drawn by the twelve macros               90.7 mW     90.7 mW     R8
-Current in each rail at 0.63 V                180 mA      176 mA      R8
-Worst static drop, VDD                        2.53%       2.52%       R8
-Worst static drop, VSS                        2.15%       2.14%       R8
+Power at the workload, SS                     114.0 mW    111.5 mW    R9
+Part drawn by the twelve macros               90.7 mW     90.7 mW     R9
+Current in each rail at 0.63 V                181 mA      177 mA      R9
+Worst static drop, VDD                        2.53%       2.52%       R9
+Worst static drop, VSS                        2.15%       2.14%       R9
 ============================================  ==========  ==========  =====
 
 Each revision is measured on its own workload run. Of the macros' 90.7 mW, about 72.7 mW is what
@@ -456,16 +457,17 @@ unchanged, and the slack of every port is compared with the slack that the netli
 differ. The wire from the ``core_clk`` pin to the root buffer of the tree is a pin capacitance in
 the view, so the driver of the clock port sees another load than in the netlist, and the slack of
 the core-clock ports moves by a few picoseconds in either direction. Where the view gives a port
-more hold slack than the netlist, the chip must keep that difference as a margin. In runs R6 and R8
-the views gave at most the hold slack below more than the netlist, at the port named, and this is
-the hold margin that the Liberty views give away.
+more hold slack than the netlist, the chip must keep that difference as a margin. In run R9 the
+views gave at most the hold slack below more than the netlist, at the port named, and this is the
+hold margin that the Liberty views give away. Runs R6 and R8 gave up to 2.1 ps on the base and
+4.8 ps on the final.
 
 ========  ===========================  ===========================
 Corner    Base                         Final
 ========  ===========================  ===========================
-SS        1.6 ps, ``cu_3_credit``      4.0 ps, ``cu_6_credit``
-TT        1.8 ps, ``cu_7_credit``      4.8 ps, ``cu_6_credit``
-FF        2.1 ps, ``cu_3_credit``      4.8 ps, ``cu_6_credit``
+SS        1.3 ps, ``cu_4_be[6]``       2.2 ps, ``cu_6_credit``
+TT        1.3 ps, ``cu_2_be[9]``       2.5 ps, ``cu_6_credit``
+FF        1.4 ps, ``cu_0_data[92]``    2.6 ps, ``cu_6_credit``
 ========  ===========================  ===========================
 
 A chip that times the block with its Liberty view must add at least 4.8 ps to the hold
@@ -512,8 +514,10 @@ tree, one ``set_case_analysis`` line a pin, and leaves the gates' test enable fr
 delay from clock to gated clock is the same with the enable free as with it at 1, and a gate's
 enable checks against ``scan_en`` are then timed as well. The load step fails on any register
 without a rising clock arrival, and every shift report times all registers of the revision. A timer
-that passes the clock through a gate held open may hold ``scan_en`` at its port instead. In run R8
-every report, shift included, clocked all 10,950 registers of the base and 12,463 of the final.
+that passes the clock through a gate held open may hold ``scan_en`` at its port instead. In run R9
+every report, shift included, clocked all 11,058 registers of the base and 12,585 of the final,
+spare flip-flops included. The spare flip-flops' scan enable is tied low, so the hand-off shift SDC
+names no pin of theirs.
 
 ``make handoff`` ends with a load step. Each view is read back into a fresh session of the timer,
 once for each mode and corner, and the step fails when a view does not load or when a name in an
@@ -654,12 +658,16 @@ with ``mcb.v`` and ``mcb.spef`` must keep 0.61 ps of hold margin at the AHB-Lite
 that times it with the Liberty views must keep it on top of the margins of section 8.2. A chip that
 needs the signed-off figures must time the block with the sign-off extraction of the same layout.
 
+On the layouts of release 1.1 (run R9) the load step read 69.6 ps of setup slack at SS on the base
+and 76.0 ps on the final, against sign-off's 74.8 ps and 79.4 ps, so the views stay 5.2 ps and 3.4
+ps pessimistic. The attribution above was made on run R8's files and was not repeated on run R9's.
+
 9 Final Revision in Place of the Base
 =====================================
 
 The final revision takes the place of the base in every cluster with no change at the chip level.
 The sign-off of the final compares its ports, pins, pin order and outline with the routed layout of
-the base, and runs R6 and R8 found no change. The items below are the same in both revisions.
+the base, and runs R6, R8 and R9 found no change. The items below are the same in both revisions.
 
 =================  ==================================================================
 Item               Both revisions
@@ -681,9 +689,9 @@ Item                       Base                                 Final
                            output buffers, no timing arcs
 ID register                0x4D43_4200                          0x4D43_4201
 Addresses from 0x100       Answered with ERROR                  Monitor registers
-Placed cells, run R8       51,037                               56,734
+Placed cells, run R9       51,356, 810 of them spares           57,949, 915 of them spares
 Core scan chains           711 to 721 registers                 812 to 820 registers
-Power at the workload, R8  113.7 mW (estimate)                  110.7 mW (estimate)
+Power at the workload, R9  114.0 mW (estimate)                  111.5 mW (estimate)
 =========================  ===================================  ==================================
 
 The cluster power manager may connect ``pm_event`` in the base, where the pins stay at 0. In the
@@ -771,12 +779,12 @@ wire.
 10.4 An ECO in Metal
 --------------------
 
-The block's own flow has a scripted metal-only ECO stage on the routed database, described in the
-project's README. A change is given as a list of new gates and connections, drawn from the edited
+The block's own flow has a scripted metal-only ECO stage on the routed database (``make
+eco-metal``), which run R10 rehearsed on the base of release 1.1. A change is given as a list of new gates and connections, drawn from the edited
 netlist. Each new gate takes the nearest free spare of its function, its inputs are cut from the
 tie net, and the changed nets are routed again. The stage adds, removes, moves and resizes no cell
 and leaves the fill as it was, so the base layers do not change. It refuses a change that needs a
-cell with no free spare of its function within reach. A fix is made by the block's owner on the
+cell with no free spare of its function within the reach of 30 um. A fix is made by the block's owner on the
 block's database, and the chip receives new views of the block with the same LEF footprint and
 pins.
 
