@@ -6,9 +6,10 @@ Each run below decided something about the base or the final revision. Figures a
 functional constraints unless a column says otherwise, slack in ps, area in um2 of standard cells
 and macros, and cells without taps and fill. A dash marks a figure that the run did not produce.
 Runs S1 to S4 and P1 to P3 ran before the commits that hold their scripts were made, on the same
-scripts; R1 ran on commit 1ec3505, R2 on commit 8bdd9c8, R3 on commit 8c735fc, R4 on commit 0d90483
-R5 on the layout of commit ed9bd2f, R6
-on commit fce4d9b, R7 on R6's layouts with the limits of commit 35c70d0, and R8 on commit 4c77b6f. The Slots column names the revision of the final's rows.
+scripts; R1 ran on commit 1ec3505, R2 on commit 8bdd9c8, R3 on commit 8c735fc, R4 on commit 0d90483,
+R5 on the layout of commit ed9bd2f, R6 on commit fce4d9b, R7 on R6's layouts with the limits of
+commit 35c70d0, R8 on commit 4c77b6f, R9 on commit d828bd7, and R10 on R9's routed base with the ECO
+stage of its record. The Slots column names the revision of the final's rows.
 
 =====  ===================  =========  =====  =====  ======  ========  =====  =======  ======  ============================
 Run    Stage reached        Slots      WNS    TNS    Hold    Overflow  DRC    Area     Cells   Record
@@ -32,6 +33,9 @@ R7     power and IR only    24         --     --     --      --        --     --
 R7     power and IR only    24, final  --     --     --      --        --     --       56,734  `1.5 mW a macro <r7.rst>`_
 R8     sign-off, routed     24         +88    0      +4.8    0         0      10,676   51,037  `SIGNOFF PASS <r8.rst>`_
 R8     sign-off, routed     24, final  +77    0      +4.4    0         0      11,643   56,734  `SIGNOFF PASS <r8.rst>`_
+R9     sign-off, routed     24         +75    0      +3.9    0         0      10,759   51,356  `spare cells <r9.rst>`_
+R9     sign-off, routed     24, final  +79    0      +7.7    0         0      11,807   57,949  `spare cells <r9.rst>`_
+R10    metal-only ECO       24         +75    0      +3.9    0         0      10,759   51,356  `ECO rehearsal <r10.rst>`_
 =====  ===================  =========  =====  =====  ======  ========  =====  =======  ======  ============================
 
 Notes on the columns:
