@@ -384,6 +384,12 @@ register files have a typical-only view and are counted with 1.5 mW each on top 
 90.7 mW of each total, and the activity comes from a run without cell delays, so glitch power is
 left out. The figures over the traffic are a reading aid for integration and not a sign-off result.
 
+``make power-window`` ran again on the layouts of release 1.1 (run R9, with the spare cells) over
+the same 2,128.473 ns window. It gave 117.07 mW on the base and 118.88 mW on the final with the
+macro estimate, 15.99 and 16.24 pJ a flit, so the monitors cost 1.81 mW there, of which the monitor
+cells draw 0.76 mW. Outside the monitor cells the difference grew by 0.64 mW against run R8, on
+layouts whose clock trees were rebuilt with the spare flip-flops, and it was not traced further.
+
 8 Hand-off Views
 ================
 

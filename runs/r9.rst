@@ -40,7 +40,9 @@ Reach, worst register                   24.9 um         23.1 um
 Spare flip-flops off the chains         108             122
 ======================================  ==============  ==============
 
-The scan check shifted all 16 chains with the chain lengths of run R8, and reported the spare
+Every spare and tie reached the routed DEF with its master unchanged, 810 instances on the base and
+915 on the final, so repair sized and removed none. The scan check shifted all 16 chains with the
+chain lengths of run R8, and reported the spare
 flip-flops as off the chains. The clock report counted the spare flip-flops among the register
 sinks.
 
