@@ -79,8 +79,9 @@ command, the project's own checks and the protocol models (``make model``).
      - Sign-off ir at SS, fed at the bump pads of the chip grid. Run R1 failed it with 6.45% on VDD
        and 9.01% on VSS against 3%. With 1.5 mW added to each macro, run R7 passed it at SS on run
        R6's layouts, with the packed mesh and the bump array of the Iller-MCB Integration Notes,
-       section 7.2: 2.53% on VDD and 2.15% on VSS on the base, 2.52% and 2.14% on the final. Run R8
-       passed it with the same figures in a whole sign-off from a clean checkout.
+       section 7.2: 2.53% on VDD and 2.15% on VSS on the base, 2.52% and 2.14% on the final. Runs R8
+       and R9 (with the spare cells) passed it with the same figures in whole sign-offs from clean
+       checkouts.
    * - R7
      - Latency counted from the capture edge. A flit driven on the L2 pins in cycle t reached the
        unit pins in cycle t+7 in the first pipeline, so one spare cycle remained, and the reserve and
@@ -286,7 +287,7 @@ above.
        a rising clock arrival. The project's own shift constraints are unchanged, and sign-off
        times shift as before.
      - ``tests/cases/icg_held_open.tcl`` (one gate, one flop), the load step of ``make handoff``
-       (run R8: every register clocked in every report) and ``make handoff-case`` (the SDC with the
+       (runs R8 and R9: every register clocked in every report, R9's spare flip-flops included) and ``make handoff-case`` (the SDC with the
        port's case value is rejected on both levels)
    * - R23
      - The block had no spare cell. A fault found after the base layers are fixed, such as a decode
