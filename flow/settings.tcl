@@ -46,10 +46,19 @@ set tracks_script $platform_dir/openRoad/make_tracks.tcl
 # Floorplan
 # ------------------------------------------------------------------
 
-# Outline and core: 3632 sites of 0.054 um by 451 rows of 0.27 um, with a
-# 1.08 um margin
-set die_area            {0 0 198.288 123.930}
-set core_area           {1.080 1.080 197.208 122.850}
+# Outline at 1.6:1: a core of rows of 0.27 um, each 8 x rows + 24 sites
+# of 0.054 um wide, with a 1.08 um margin. OUTLINE_ROWS is given only by
+# the sizing trials.
+set outline_rows        [setting_from_env OUTLINE_ROWS 451]
+set core_margin         1.080
+set core_width          [expr {(8 * $outline_rows + 24) * 0.054}]
+set core_height         [expr {$outline_rows * 0.270}]
+set die_width           [expr {$core_width + 2 * $core_margin}]
+set die_height          [expr {$core_height + 2 * $core_margin}]
+set die_area            [list 0 0 [format %.3f $die_width] [format %.3f $die_height]]
+set core_area           [list [format %.3f $core_margin] [format %.3f $core_margin] \
+                             [format %.3f [expr {$core_margin + $core_width}]] \
+                             [format %.3f [expr {$core_margin + $core_height}]]]
 
 # Thermal sensor and process monitor corner
 set keep_out_size       25.0
