@@ -233,10 +233,10 @@ credit is lost.
 7.1 Arm, Count-Down and Completion
 ----------------------------------
 
-Each unit has a slot table with ``BARRIER_SLOTS`` slots, of which slots 0 to SLOT_COUNT - 1 are in
-use. A slot is either idle or armed with a remaining byte count. A unit arms a slot by driving
-``cu_<j>_arm_valid`` with the slot and a byte count above 0 for one cycle. An arm driven in cycle n
-is applied at the end of cycle n+1.
+Each unit has a slot table with ``BARRIER_SLOTS`` slots, 20 in both revisions, of which slots 0 to
+SLOT_COUNT - 1 are in use. A slot is either idle or armed with a remaining byte count. A unit arms
+a slot by driving ``cu_<j>_arm_valid`` with the slot and a byte count above 0 for one cycle. An arm
+driven in cycle n is applied at the end of cycle n+1.
 
 Each flit delivered to the unit counts down the slot in its header by its byte count. A flit visible
 on the unit pins in cycle v is applied at the end of cycle v+1, at the same edge as an arm driven in
@@ -370,10 +370,10 @@ Address     Name                   Access     Reset value        Content
 ==========  =====================  =========  =================  ===================================
 0x000       ID                     RO         0x4D43_4200 base,  Revision in bits 7:0
                                               0x4D43_4201 final
-0x004       PARAMS                 RO         0x0000_8418        Slots, ports and units
-                                              at 24 slots
+0x004       PARAMS                 RO         0x0000_8414        Slots, ports and units
+                                              at 20 slots
 0x008       QUEUE_DEPTH            RW         0x8888_8888        Queue depth of each unit
-0x00C       SLOT_COUNT             RW         BARRIER_SLOTS      Configured slots of all units
+0x00C       SLOT_COUNT             RW         0x0000_0014        Configured slots of all units
 0x010       ERR_STATUS             W1C        0                  Sticky bit for each error class
 0x040 + 4k  ERR_COUNT_k            RO, write  0                  Events of class k, k = 0 to 9
                                    clears
@@ -425,7 +425,7 @@ is answered with ERROR and is not applied.
 ====  ====================================  =============  ==================
 Bits  Field                                 Reset          Legal values
 ====  ====================================  =============  ==================
-5:0   Slots in use, the same for all units  BARRIER_SLOTS  1 to BARRIER_SLOTS
+5:0   Slots in use, the same for all units  20             1 to BARRIER_SLOTS
 31:6  Reserved, reads 0                     0              0
 ====  ====================================  =============  ==================
 

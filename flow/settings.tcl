@@ -49,7 +49,7 @@ set tracks_script $platform_dir/openRoad/make_tracks.tcl
 # Outline at 1.6:1: a core of rows of 0.27 um, each 8 x rows + 24 sites
 # of 0.054 um wide, with a 1.08 um margin. OUTLINE_ROWS is given only by
 # the sizing trials.
-set outline_rows        [setting_from_env OUTLINE_ROWS 451]
+set outline_rows        [setting_from_env OUTLINE_ROWS 443]
 set core_margin         1.080
 set core_width          [expr {(8 * $outline_rows + 24) * 0.054}]
 set core_height         [expr {$outline_rows * 0.270}]

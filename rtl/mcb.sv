@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module mcb #(
-  parameter int BARRIER_SLOTS = 24
+  parameter int BARRIER_SLOTS = 20
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module mcb_barrier #(
-  parameter int BARRIER_SLOTS = 24
+  parameter int BARRIER_SLOTS = 20
 ) (
   input  logic        clk,
   input  logic        rst_n,

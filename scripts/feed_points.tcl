@@ -15,14 +15,13 @@ set def_file [setting_from_env FEED_DEF $build_dir/pdn/mcb.def]
 # ------------------------------------------------------------------
 
 # Each rail's bumps stand on a 50 um grid, VSS 25 um east and north of VDD.
-# The block's origin lies 12.5 um west and 8.5 um south of a VDD bump, so
-# that a row of each rail crosses the south band and each rail has four
-# columns in the outline. A 16 um pad lands on every M9 strap of its rail
-# whose width lies wholly under it, and feeds it at the pad's centre and
-# 6 um either side. Pads that leave the outline or touch the keep-out are not
-# counted.
+# A 16 um pad lands on every M9 strap of its rail whose width lies wholly
+# under it, and feeds it at the pad's centre and 6 um either side. Pads
+# that leave the outline or touch the keep-out are not counted.
 set bump_pitch    50.0
-set bump_origin   {VDD {12.5 8.5} VSS {37.5 33.5}}
+set rail_shift    25.0
+set bump_columns  4
+set first_row     8.5
 set pad_size      16.0
 set feed_offsets  {-6.0 0.0 6.0}
 
@@ -42,6 +41,23 @@ set half    [expr {$pad_size / 2.0}]
 lassign [lrange $die_area 2 3] die_x die_y
 set keep_x  [expr {$die_x - $keep_out_size}]
 set keep_y  [expr {$die_y - $keep_out_size}]
+
+# The block sits on the array so that each rail keeps four columns of pads
+# in the outline: the first VDD pad inside the west edge, the last VSS pad
+# inside the east edge and the last VDD pad clear of the keep-out. The
+# first VDD bump takes the middle of that range on a 0.5 um step, and its
+# row at 8.5 um crosses the macro band.
+set span      [expr {($bump_columns - 1) * $bump_pitch}]
+set west_most $half
+set east_most [expr {min($width - $half - $rail_shift - $span, $keep_x - $half - $span)}]
+if {$east_most < $west_most} {
+    error "feed: the outline holds fewer than $bump_columns columns of pads of each rail"
+}
+set first_x     [expr {round($west_most + $east_most) / 2.0}]
+set bump_origin [list $power_net [list $first_x $first_row] \
+                     $ground_net [list [expr {$first_x + $rail_shift}] [expr {$first_row + $rail_shift}]]]
+puts [format "# first %s bump at (%.1f, %.1f) um, first %s bump at (%.1f, %.1f) um" \
+          $power_net $first_x $first_row $ground_net [expr {$first_x + $rail_shift}] [expr {$first_row + $rail_shift}]]
 
 # ------------------------------------------------------------------
 # Pads and straps
