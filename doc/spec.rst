@@ -46,8 +46,8 @@ Broadcast throughput              8 flits per cycle delivered, four ports to all
 Disjoint throughput               4 flits per cycle admitted
 Uncontended flit latency          at most 8 cycles, ingress pin to each destination pin
 Completion latency                at most 4 cycles after the last delivery
-Barrier slots                     8 to 32 per unit
-Placed cells                      about 48,000 base, about 52,000 final
+Barrier slots                     8 to 32 per unit, 20 by the sizing rule (section 11)
+Placed cells                      about 48,000 base, 54,775 final (measured)
 Utilization                       42 to 43% base, near 46% final, in one outline
 Vt mix                            SLVT at most 35% of cells, LVT unrestricted
 Layers                            M1 to M7 for signals, M8 and M9 for power
@@ -426,26 +426,31 @@ Trial outline                                   195 x 122 um
 Utilization of the trial outline                42.4%
 ==============================================  =============
 
-The floorplan script rounds the outline to the row and track grid. At RTL freeze the outline was
-fixed from the measured netlists of both revisions as listed below, and it is the same for both.
+The floorplan script rounds the outline to the row and track grid. The outline is a number of rows
+of 0.27 um, each 8 x rows + 24 sites of 0.054 um wide, with a margin of 1.08 um from die to core,
+which keeps the ratio at 1.60:1 for any number of rows. Release 1.1 fixed 451 rows at its RTL
+freeze. The area-recovery derivative, with 20 barrier slots in place of 24 (section 11), fixed 443
+rows at its own freeze, from the trial runs of ``runs/sizing.rst``. Both are listed below, with the
+utilization of the floorplan check on the placed layout, spares included.
 
-==============================  ==========================================
-Figure                          Value
-==============================  ==========================================
-Die, width x height             198.288 x 123.930 um, 24,573.8 um2 (1.60:1)
-Core, width x height            196.128 x 121.770 um, 23,882.5 um2
-Margin from die to core         1.08 um on each side
-Core less keep-out              23,310.3 um2 (floorplan script)
-Base at placement, run R4       42.42% (sign-off's count 41.86%)
-Final at placement, run R4      46.24% (sign-off's count 45.60%)
-==============================  ==========================================
+==============================  ==================================  ==================================
+Figure                          Derivative, 20 slots                Release 1.1, 24 slots
+==============================  ==================================  ==================================
+Rows and sites                  443 rows of 3,568 sites             451 rows of 3,632 sites
+Die, width x height             194.832 x 121.770 um, 23,724.7 um2  198.288 x 123.930 um, 24,573.8 um2
+Core, width x height            192.672 x 119.610 um, 23,045.5 um2  196.128 x 121.770 um, 23,882.5 um2
+Core less keep-out              22,473.3 um2                        23,310.3 um2
+Base at placement               42.23% (trial T4)                   42.86% (run R9)
+Final at placement              46.58% (trial T16)                  46.80% (run R9)
+==============================  ==================================  ==================================
 
-The trial outline needed no change, because both revisions placed within their ranges in it. The final's 52,000 cells at the
-same average area give 44.9% in this outline. The monitors consist mostly of counter and accumulator
-registers, which are larger than the average cell, and the plan's figure of near 46% allows for
-them. Sign-off's utilization counts the whole core and the taps, so it differs from the
-specification's by the keep-out and the taps (Design Review, R13). The floorplan check script
-reports both.
+The derivative's die is 849.1 um2 (3.5%) smaller than release 1.1's, which is 15,284 um2 over the
+chip's 18 clusters. The outline of 444 rows would have placed the final nearer 46% (46.33%), but the
+base at 42.05%, at the edge of its range, and it saves 105 um2 less. The monitors consist mostly of
+counter and accumulator registers, which are larger than the average cell, and the plan's figure of
+near 46% allows for them. Sign-off's utilization counts the whole core and the taps, so it differs
+from the specification's by the keep-out and the taps (Design Review, R13). The floorplan check
+script reports both.
 
 The 25 x 25 um keep-out at the north-east corner holds the cluster's thermal sensor and process
 monitor. It is blocked for placement and for routing on all layers, M8 and M9 included, and no pin
@@ -952,24 +957,35 @@ only the model sees, and they pass at the FIFO's ports on both versions.
 
 The sizing parameter is ``BARRIER_SLOTS``, the number of slots for each unit, with a range of 8 to
 32. It is chosen so that the base's placed cell count, with timing repair and the clock tree and
-without taps and fill, comes nearest 48,000. Synthesis runs S1 to S4 and placement runs P1 to P3
-gave the counts below, and the value is 24.
+without taps, fill and spares, comes nearest 48,000. The value is 20.
 
-=====  ==========================  =====================================
-Slots  Synthesized cells (run)     Placed cells, before the clock tree
-=====  ==========================  =====================================
-8      27,587 (S1)                 not placed
-16     32,728 (S2)                 35,830 (P1)
-24     37,739 (S3)                 41,345 (P2)
-32     43,420 (S4)                 47,980 (P3)
-=====  ==========================  =====================================
+Release 1.1 carries 24, taken from synthesis and placement runs stepped by eight slots, at which
+the base placed 50,546 cells and the final 57,034 without spares (run R9). The area-recovery
+derivative measured 19, 20 and 21 slots through routing in trial outlines of 440 to 446 rows
+(``make sizing``, runs T1 to T19 of ``runs/sizing.rst``). In the trial outline where each value
+places nearest 42.5% with its spares, the base counts the cells below.
 
-The clock tree, the port buffers and hold repair add to the placed count. Sign-off run R1 counted
-50,711 placed cells at 24 slots on the routed layout.
+=====  =====  ====  =============  ==============
+Slots  Run    Rows  Utilization    Placed cells
+=====  =====  ====  =============  ==============
+19     T1     440   42.39%         47,097
+20     T3     442   42.48%         47,882
+21     T11    444   42.53%         48,407
+=====  =====  ====  =============  ==============
+
+The count of one value moves by up to 1,100 cells between outlines 0.2 points of utilization apart,
+from the hold repair after routing, and the averages over all the trial outlines (47,585 at 20 and
+48,431 at 21) lie equally far from 48,000. The comparison at 42.5% decides for 20.
+
+The final revision does not meet its estimate at 20 slots. It places 54,775 cells in the
+derivative's outline (run T16), 5.3% above 52,000, because its monitors add 14.8% to the base's
+47,701 cells where the plan allowed 8% (section 12.6). The measured count replaces the estimate of
+52,000 as the final's planned size (section 13).
 
 The design description cannot override parameters, and the default in the RTL of the top module is
 the value used. The slot field in the header and on the arm pins is five bits wide at any slot
-count, and a slot at or above the configured count is an error.
+count, and a slot at or above the configured count is an error. PARAMS reads 0x0000_8414 and
+SLOT_COUNT resets to 20 (Iller-MCB Interface, section 9).
 
 The final revision adds a monitor to each port (section 12). It keeps the outline and pins of the
 base, and its placement reaches about 46%.
@@ -977,10 +993,15 @@ base, and its placement reaches about 46%.
 11.1 RTL Freeze
 ---------------
 
-The RTL of both revisions is frozen as of commit 1bd5ca6, after the first full pass of both levels
-to GDS and sign-off and the changes that those runs and the protocol models called for. A later
-change to ``rtl/`` needs a reason from a report, a review or a failing test, and the commit that
-makes it names that reason. The outline of section 6.1 was fixed at the same point.
+The RTL of release 1.1 was frozen as of commit 1bd5ca6, after the first full pass of both levels to
+GDS and sign-off and the changes that those runs and the protocol models called for. The outline of
+451 rows was fixed at the same point, and release 1.1 (commit d828bd7) keeps both.
+
+The RTL of the area-recovery derivative is frozen as of commit ce857ce. Its one change to
+``rtl/`` sets ``BARRIER_SLOTS`` to 20, because the sizing rule of section 11 gives 20 and not 24,
+and the outline of 443 rows of section 6.1 was fixed at the same commit. A later change to
+``rtl/`` needs a reason from a report, a review or a failing test, and the commit that makes it
+names that reason.
 
 12 Port Monitors
 ================
@@ -1112,7 +1133,7 @@ its own, as listed below. Both levels run in the modes ``func`` and ``shift``.
 Level          Design                                    Planned cells
 =============  ========================================  ===============
 ``mcb_base``   Base revision                             48,000
-``mcb_final``  Final revision, ``MCB_MONITORS`` defined  52,000
+``mcb_final``  Final revision, ``MCB_MONITORS`` defined  54,775, measured
 =============  ========================================  ===============
 
 The configuration of the final compares its pins and outline with the routed layout of the base.
