@@ -190,7 +190,8 @@ below after the review. Each changed the specification and not the hardware.
 ===========================
 
 The cases below were worked through after the first sign-off runs, in the barrier, the
-clock-crossing FIFOs, the monitors of the final revision, the hand-off views and the spare cells.
+clock-crossing FIFOs, the monitors of the final revision, the hand-off views, the spare cells and
+the area-recovery derivative.
 R21 was found by the handshake model of the Iller-MCB Block Specification, section 10.3. Each is reviewed in the same way as the findings
 above.
 
@@ -312,3 +313,39 @@ above.
        ps of hold at ``hwdata[11]`` where the views were optimistic in run R8.
      - Iller-MCB Integration Notes, section 8.4 (run R8's files, one input swapped at a time), and
        run R9's load step (5.2 and 3.4 ps at SS)
+   * - R25
+     - The sizing rule asks for the slot count whose base places nearest 48,000 cells. Release 1.1
+       took 24 from a table stepped by eight slots and placed 50,546 cells on the base and 57,034 on
+       the final, spares excluded (run R9). By the table's slope 20 lands nearer, so every one of
+       the 18 clusters carries about 2,500 cells and 849 um2 of die that the rule does not ask for.
+     - medium
+     - The area-recovery derivative sets 20 slots from trials at 19, 20 and 21 slots through
+       routing, each compared where it places nearest 42.5% (20: 47,882, 21: 48,407), and shrinks
+       the outline to 443 rows (base 42.23%, final 46.58% at placement with spares). The final's
+       measured 54,775 cells replace its estimate, because the monitors add 14.8%. The count-down
+       loop keeps the select depth of 24 slots.
+     - Trials T1 to T19 (``make sizing``, ``runs/sizing.rst``), ``make check-floorplan``, sign-off
+       run R11 (slack, placement and goals on both levels)
+   * - R26
+     - In the narrower outline, the bump array placed as for release 1.1 (first VDD bump 12.5 um
+       from the west edge) puts the east column of VSS pads at x = 179.5 to 195.5 um, beyond the
+       194.832 um edge, and the north-east VDD pad at x = 154.5 to 170.5 um into the keep-out from
+       169.832 um. VSS would keep 6 pads in 3 columns and VDD 11, and the east strip of units 4 to
+       7 would be fed from 57 um away.
+     - medium
+     - The feed-point script places the array from the outline, so that each rail keeps four
+       columns of pads: the first VDD bump takes the middle of the range that keeps the west and
+       east pads inside the outline and the last VDD pad clear of the keep-out (8.0 to 11.8 um),
+       on a 0.5 um step. At 10.0 um, 12 VDD and 8 VSS pads feed the grid, as in release 1.1.
+     - ``make feed-points``, sign-off IR check of run R11 on both levels
+   * - R27
+     - Software written for release 1.1 sets SLOT_COUNT to 24. With 20 slots, were such a write
+       applied, an arm of slot 22 would raise no SLOT_RANGE and would find no slot, so the unit
+       would wait for a completion that never comes.
+     - low
+     - No change to the RTL. A write of SLOT_COUNT above ``BARRIER_SLOTS`` is answered with ERROR
+       and not applied (Iller-MCB Interface, section 9.2), so the count stays 20 and the arm of
+       slot 22 raises SLOT_RANGE. Software reads the slot count from PARAMS, which the
+       specification now states in section 11.
+     - test=ahb (writes of 0 and of ``BARRIER_SLOTS`` + 1 answered with ERROR), test=errors (arms
+       of slots 1 to 31 with SLOT_COUNT at 1, each raising SLOT_RANGE)

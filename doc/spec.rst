@@ -985,7 +985,9 @@ derivative's outline (run T16), 5.3% above 52,000, because its monitors add 14.8
 The design description cannot override parameters, and the default in the RTL of the top module is
 the value used. The slot field in the header and on the arm pins is five bits wide at any slot
 count, and a slot at or above the configured count is an error. PARAMS reads 0x0000_8414 and
-SLOT_COUNT resets to 20 (Iller-MCB Interface, section 9).
+SLOT_COUNT resets to 20 (Iller-MCB Interface, section 9). Software written for release 1.1 must
+read the slot count from PARAMS, because a write of SLOT_COUNT above 20 is answered with ERROR and
+is not applied.
 
 The final revision adds a monitor to each port (section 12). It keeps the outline and pins of the
 base, and its placement reaches about 46%.
