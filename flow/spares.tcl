@@ -169,6 +169,19 @@ set groups [expr {min($rule_groups, $fit_groups)}]
 puts [format "spares: rule gives %d groups of %d cells, %d fit under %.1f%%, %d placed" \
           $rule_groups $group_cells $fit_groups [dict get $spare_max_utilization $revision] $groups]
 
+# Every region takes at least one group, so an outline that leaves room for
+# fewer groups than regions is refused rather than filled past the bound.
+set region_count 0
+foreach {region pattern} $spare_regions {
+    if {[llength [dict get $members $region]] > 0} {
+        incr region_count
+    }
+}
+if {$groups < $region_count} {
+    error [format "spares: %d groups fit under %.1f%%, fewer than the %d regions" \
+               $fit_groups [dict get $spare_max_utilization $revision] $region_count]
+}
+
 # Groups go to the regions by their size, at least one each, largest
 # remainder first.
 set total 0

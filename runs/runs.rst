@@ -8,8 +8,8 @@ and macros, and cells without taps and fill. A dash marks a figure that the run 
 Runs S1 to S4 and P1 to P3 ran before the commits that hold their scripts were made, on the same
 scripts; R1 ran on commit 1ec3505, R2 on commit 8bdd9c8, R3 on commit 8c735fc, R4 on commit 0d90483,
 R5 on the layout of commit ed9bd2f, R6 on commit fce4d9b, R7 on R6's layouts with the limits of
-commit 35c70d0, R8 on commit 4c77b6f, R9 on commit d828bd7, and R10 on R9's routed base with the ECO
-stage of its record. The Slots column names the revision of the final's rows.
+commit 35c70d0, R8 on commit 4c77b6f, R9 on commit d828bd7, R10 on R9's routed base with the ECO
+stage of its record, and T1 to T19 on commit 71eb1b0. The Slots column names the revision of the final's rows.
 
 =====  ===================  =========  =====  =====  ======  ========  =====  =======  ======  ============================
 Run    Stage reached        Slots      WNS    TNS    Hold    Overflow  DRC    Area     Cells   Record
@@ -36,6 +36,25 @@ R8     sign-off, routed     24, final  +77    0      +4.4    0         0      11
 R9     sign-off, routed     24         +75    0      +3.9    0         0      10,759   51,356  `spare cells <r9.rst>`_
 R9     sign-off, routed     24, final  +79    0      +7.7    0         0      11,807   57,949  `spare cells <r9.rst>`_
 R10    metal-only ECO       24         +75    0      +3.9    0         0      10,759   51,356  `ECO rehearsal <r10.rst>`_
+T1     trial, 440 rows      19         +72    0      +5.4    0         0      9,394    47,097  `sizing <sizing.rst>`_
+T2     trial, 440 rows      20         +71    0      +6.7    0         0      9,498    47,410  `sizing <sizing.rst>`_
+T3     trial, 442 rows      20         +88    0      +6.0    0         0      9,502    47,882  `sizing <sizing.rst>`_
+T4     trial, 443 rows      20         +70    0      +5.0    0         0      9,491    47,701  `sizing <sizing.rst>`_
+T5     trial, 444 rows      20         +76    0      +6.4    0         0      9,494    47,588  `sizing <sizing.rst>`_
+T6     trial, 445 rows      20         +75    0      +7.2    0         0      9,493    47,706  `sizing <sizing.rst>`_
+T7     trial, 446 rows      20         +69    0      +5.9    0         0      9,495    47,221  `sizing <sizing.rst>`_
+T8     trial, 440 rows      21         +80    0      +5.4    0         0      9,563    48,289  `sizing <sizing.rst>`_
+T9     trial, 442 rows      21         +80    0      +4.5    0         0      9,605    48,397  `sizing <sizing.rst>`_
+T10    trial, 443 rows      21         +77    0      +5.9    0         0      9,617    48,073  `sizing <sizing.rst>`_
+T11    trial, 444 rows      21         +77    0      +6.5    0         0      9,601    48,407  `sizing <sizing.rst>`_
+T12    trial, 445 rows      21         +87    0      +7.8    0         0      9,609    48,822  `sizing <sizing.rst>`_
+T13    trial, 446 rows      21         +86    0      +5.7    0         0      9,614    48,455  `sizing <sizing.rst>`_
+T14    trial, 440 rows      19, final  +56    0      +3.8    0         0      10,377   53,568  `sizing <sizing.rst>`_
+T15    trial, 440 rows      20, final  +66    0      +4.1    0         0      10,450   54,530  `sizing <sizing.rst>`_
+T16    trial, 443 rows      20, final  +72    0      +6.2    0         0      10,467   54,775  `sizing <sizing.rst>`_
+T17    trial, 444 rows      20, final  +70    0      +5.4    0         0      10,460   53,894  `sizing <sizing.rst>`_
+T18    trial, 440 rows      21, final  +65    0      +6.1    0         0      10,496   55,105  `sizing <sizing.rst>`_
+T19    trial, 445 rows      21, final  +61    0      +5.7    0         0      10,598   55,588  `sizing <sizing.rst>`_
 =====  ===================  =========  =====  =====  ======  ========  =====  =======  ======  ============================
 
 Notes on the columns:
@@ -47,3 +66,7 @@ Notes on the columns:
   over its real capacity.
 - R1's DRC count is sign-off's, in two rules of the power grid's vias and straps, which R2's grid
   removed.
+- T1 to T19 are the sizing trials of the area-recovery derivative (``make sizing`` at commit
+  71eb1b0, with the rows named). Their slack is the layout flow's own at the end of the timing ECO
+  stage, with estimated wires, and their DRC count is the router's. Area is at placement, and Cells
+  are on the routed layout without the spare cells, as the sizing rule counts them.

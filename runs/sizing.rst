@@ -66,8 +66,9 @@ T12    21     445   41.92%       42.37%         47,226        48,822
 T13    21     446   41.75%       42.19%         47,297        48,455
 =====  =====  ====  ===========  =============  ============  ==============
 
-In T8 the plan's bound of 43% left room for 26 spare groups in place of the rule's 50, so that
-outline is too small for 21 slots. Its count is kept but not used for the choice.
+In T8 the plan's bound of 43% left room for 26 spare groups in place of the rule's 51, so that
+outline is too small for 21 slots. Its count is kept but not used for the choice. Every other
+trial of the base placed the rule's 50 groups (20 slots or fewer) or 51 (21 slots).
 
 3 Choice
 ========
@@ -108,7 +109,8 @@ T18    21     440   47.29%       47.36%         53,850        55,105
 T19    21     445   46.22%       46.73%         54,105        55,588
 =====  =====  ====  ===========  =============  ============  ==============
 
-At 20 slots in the derivative's outline (T16) the final places 54,775 cells, 2,775 (5.3%) above
+In T15 and T18 the final's bound of 47% cut the spare groups to 49 and 7 of the rule's 57 and
+58. At 20 slots in the derivative's outline (T16) the final places 54,775 cells, 2,775 (5.3%) above
 the estimate of 52,000. The monitors add 7,074 placed cells to the base's 47,701 (14.8%), where
 the plan allowed 8%, so the measured count replaces the estimate (Iller-MCB Block Specification,
 section 11).
