@@ -9,9 +9,16 @@ Iller-MCB is the multicast broadcaster of a GPU cluster. It is delivered as a ha
 placed once in each of the chip's 18 clusters, between the L2 network and the eight compute units
 of the cluster. It copies each 128-bit L2 fill flit from its four ingress ports to every unit that
 the flit's destination mask names, over eight egress ports, and it returns a barrier completion to
-a unit once the bytes that the unit expects have arrived. The block is flat, 198.288 x 123.930 um in
+a unit once the bytes that the unit expects have arrived. The block is flat, 194.832 x 121.770 um in
 ASAP7, with twelve 64x64 register-file macros. Traffic runs on the core clock at 1.1 GHz, and
 configuration and status are reached over AHB-Lite on the fabric clock at 400 MHz.
+
+These notes describe the area-recovery derivative, whose RTL and outline were frozen at commit
+ce857ce. It has 20 barrier slots for each unit in place of the 24 of release 1.1, and its outline of
+443 rows is 849.1 um2 smaller than release 1.1's 198.288 x 123.930 um (Iller-MCB Block
+Specification, section 6.1). Its layout figures are read from the routed layouts of that commit, and
+its sign-off figures will come from run R11. Figures that are still release 1.1's are marked with
+their runs.
 
 The base and final revisions share one outline and one pin map, and the final takes the place of
 the base with no change at the chip level (section 9). The views that the chip receives are listed
@@ -36,12 +43,12 @@ Clock port    Functional           Scan shift                Relation
 ``hclk``      400 MHz (2.5 ns)     100 MHz                   Asynchronous to ``core_clk``
 ============  ===================  ========================  ==============================
 
-Both clock pins are on the north edge near the centre, ``hclk`` at x = 105.708 um and ``core_clk``
-at x = 106.960 um. Mode ``func`` holds ``scan_en`` at 0. Mode ``shift`` holds it at 1, with both
-clocks at 100 MHz. The block was signed off for setup at the SS corner (0.63 V, 100 C) and for hold
-at the FF corner, with 5% OCV on cells and nets, 10% on the register-file macros, and a clock
-uncertainty of 27 ps for setup and 8 ps for hold. The uncertainty must cover the jitter of the
-chip's clocks at the block's pins.
+Both clock pins are on the north edge near the centre, ``hclk`` at x = 103.596 um and ``core_clk``
+at x = 104.848 um. Mode ``func`` holds ``scan_en`` at 0. Mode ``shift`` holds it at 1, with both
+clocks at 100 MHz. Release 1.1 was signed off for setup at the SS corner (0.63 V, 100 C) and for
+hold at the FF corner, with 5% OCV on cells and nets, 10% on the register-file macros, and a clock
+uncertainty of 27 ps for setup and 8 ps for hold, and run R11 holds the derivative to the same
+targets. The uncertainty must cover the jitter of the chip's clocks at the block's pins.
 
 2.2 Port Budgets
 ----------------
@@ -78,7 +85,7 @@ has a small tree of its own in the north centre. ``make clock-report`` gives the
 register) of each clock at the SS, TT and FF corners of the routed layout, and the timing reports of
 the hand-off views give the same for each mode (section 8.3). The table below holds the figures of
 run R9 (commit d828bd7), the layouts of release 1.1 with their spare cells, in ps, for the registers
-of each clock.
+of each clock. The derivative's figures will come from run R11.
 
 ============  ======  ==========  ==========  ==========  ==========
 Clock         Corner  Insertion,  Skew,       Insertion,  Skew,
@@ -92,10 +99,10 @@ Clock         Corner  Insertion,  Skew,       Insertion,  Skew,
 ``hclk``      FF      43.7        2.2         54.3        2.3
 ============  ======  ==========  ==========  ==========  ==========
 
-The clock pins of the twelve macros arrive within 1 ps of the registers' mean at SS on the base and
-within 3 ps on the final. The Liberty views give each clock's latency at their own corner. The
-final's core tree is 24 ps shorter at SS than the base's, so a chip that takes the final in place of
-the base must time its core-clock ports again with the final's views.
+In run R9 the clock pins of the twelve macros arrive within 1 ps of the registers' mean at SS on the
+base and within 3 ps on the final. The Liberty views give each clock's latency at their own corner.
+The final's core tree in run R9 is 24 ps shorter at SS than the base's, so a chip that takes the
+final in place of the base must time its core-clock ports again with the final's views.
 
 3 Resets and Power-Up
 =====================
@@ -160,19 +167,20 @@ flit per cycle. At the reset depth of 8 this holds for u up to 4.
 
 The block has 2,615 signal pins, placed by script in a fixed order, and both revisions keep the
 edge, layer and position of each pin. Along each edge the pins alternate between its two layers.
-The edges are summarized below, and the LEF view (section 8) gives the shape, layer and position of
-every pin.
+The edges are summarized below from the pins of the derivative's routed layout (commit ce857ce),
+and the LEF view (section 8) gives the shape, layer and position of every pin. The pins of the
+base's and the final's routed layouts are identical in shape, layer and position.
 
 =====  ====================================  =====  ======  ==================================
 Edge   Ports                                 Pins   Layers  Extent
 =====  ====================================  =====  ======  ==================================
-South  L2 ports 0 to 3                       776    M5, M7  x = 1.1 to 197.1 um, a quarter of
+South  L2 ports 0 to 3                       776    M5, M7  x = 1.1 to 193.7 um, a quarter of
                                                             the edge for each port
-West   Compute units 0 to 3                  852    M4, M6  y = 122.8 to 1.2 um, 30.4 um for
+West   Compute units 0 to 3                  852    M4, M6  y = 120.6 to 1.2 um, 29.9 um for
                                                             each unit
-East   Compute units 4 to 7                  852    M4, M6  y = 97.9 to 1.1 um, 24.2 um for
+East   Compute units 4 to 7                  852    M4, M6  y = 95.7 to 1.1 um, 23.7 um for
                                                             each unit
-North  AHB-Lite, events, clocks, resets and  135    M5, M7  x = 1.7 to 171.7 um
+North  AHB-Lite, events, clocks, resets and  135    M5, M7  x = 1.7 to 168.2 um
        scan
 =====  ====================================  =====  ======  ==================================
 
@@ -197,14 +205,19 @@ North  From west to east: ``pm_event``, ``scan_en``, ``scan_in``, ``hsel``, ``ha
 The compute units abut the west and east edges, and the L2 network reaches the south edge across a
 channel.
 
+The derivative keeps the pin names, edges, layers and order of release 1.1, but the positions follow
+its smaller outline. Release 1.1 had its pins at x = 1.1 to 197.1 um on the south edge, y = 122.8 to
+1.2 um on the west, y = 97.9 to 1.1 um on the east and x = 1.7 to 171.7 um on the north (run R9).
+A chip floorplan made for release 1.1 must therefore take the derivative's LEF view.
+
 5.2 Keep-Out and Layers
 -----------------------
 
-A 25 x 25 um keep-out at the north-east corner (x from 173.288 um, y from 98.930 um) holds the
+A 25 x 25 um keep-out at the north-east corner (x from 169.832 um, y from 96.770 um) holds the
 cluster's thermal sensor and process monitor, which the chip places there. It is blocked for cells
 and for routing on every layer from M1 to M9, and no pin lies in it or along it. The nearest pins
-are ``scan_out[15]`` on the north edge at x = 171.660 um and ``cu_4_valid`` on the east edge at y =
-97.884 um. Section 8.1 gives the way the LEF view presents the keep-out.
+are ``scan_out[15]`` on the north edge at x = 168.204 um and ``cu_4_valid`` on the east edge at y =
+95.724 um. Section 8.1 gives the way the LEF view presents the keep-out.
 
 Signals use M1 to M7 inside the block, and M8 and M9 carry only its power mesh. The LEF obstructs
 every layer over the whole outline, keep-out included, so no chip signal may be routed across the
@@ -220,34 +233,35 @@ fabric domain, so no chain crosses clocks. In mode ``shift``, ``scan_en`` is 1, 
 data inverts at each register along a chain, and a chain of odd length shifts out the complement of
 the bits shifted in. No chain ends on the first stage of a synchronizer.
 
-The lengths come from the stitching report of run R9 (commit d828bd7), the same as in runs R6 and
-R8, because the chains are stitched before the spare cells are placed.
+The lengths come from the stitching report of the derivative's placed layouts (commit ce857ce). The
+floorplan check counts the same lengths on the layouts with the spare cells, because the chains are
+stitched before the spares are placed.
 
 =====  ============  ===============  ================  ==========  ==========
 Chain  Clock         Input            Output            Base        Final
 =====  ============  ===============  ================  ==========  ==========
-0      ``core_clk``  ``scan_in[0]``   ``scan_out[0]``   711         812
-1      ``core_clk``  ``scan_in[1]``   ``scan_out[1]``   712         812
-2      ``core_clk``  ``scan_in[2]``   ``scan_out[2]``   711         813
-3      ``core_clk``  ``scan_in[3]``   ``scan_out[3]``   712         812
-4      ``core_clk``  ``scan_in[4]``   ``scan_out[4]``   712         813
-5      ``core_clk``  ``scan_in[5]``   ``scan_out[5]``   711         812
-6      ``core_clk``  ``scan_in[6]``   ``scan_out[6]``   712         813
-7      ``core_clk``  ``scan_in[7]``   ``scan_out[7]``   721         820
-8      ``core_clk``  ``scan_in[8]``   ``scan_out[8]``   712         815
-9      ``core_clk``  ``scan_in[9]``   ``scan_out[9]``   712         812
-10     ``core_clk``  ``scan_in[10]``  ``scan_out[10]``  711         813
-11     ``core_clk``  ``scan_in[11]``  ``scan_out[11]``  712         812
-12     ``core_clk``  ``scan_in[12]``  ``scan_out[12]``  711         813
-13     ``core_clk``  ``scan_in[13]``  ``scan_out[13]``  712         812
-14     ``core_clk``  ``scan_in[14]``  ``scan_out[14]``  712         813
+0      ``core_clk``  ``scan_in[0]``   ``scan_out[0]``   666         767
+1      ``core_clk``  ``scan_in[1]``   ``scan_out[1]``   667         768
+2      ``core_clk``  ``scan_in[2]``   ``scan_out[2]``   667         768
+3      ``core_clk``  ``scan_in[3]``   ``scan_out[3]``   667         767
+4      ``core_clk``  ``scan_in[4]``   ``scan_out[4]``   667         768
+5      ``core_clk``  ``scan_in[5]``   ``scan_out[5]``   666         768
+6      ``core_clk``  ``scan_in[6]``   ``scan_out[6]``   671         767
+7      ``core_clk``  ``scan_in[7]``   ``scan_out[7]``   673         771
+8      ``core_clk``  ``scan_in[8]``   ``scan_out[8]``   667         775
+9      ``core_clk``  ``scan_in[9]``   ``scan_out[9]``   667         767
+10     ``core_clk``  ``scan_in[10]``  ``scan_out[10]``  666         768
+11     ``core_clk``  ``scan_in[11]``  ``scan_out[11]``  667         768
+12     ``core_clk``  ``scan_in[12]``  ``scan_out[12]``  667         767
+13     ``core_clk``  ``scan_in[13]``  ``scan_out[13]``  667         768
+14     ``core_clk``  ``scan_in[14]``  ``scan_out[14]``  667         768
 15     ``hclk``      ``scan_in[15]``  ``scan_out[15]``  254         254
-All                                                     10,938      12,451
+All                                                     10,266      11,779
 =====  ============  ===============  ================  ==========  ==========
 
-The longest chain sets the shift of one pattern, 721 cycles (7.2 us at 100 MHz) in the base and 820
-cycles (8.2 us) in the final. The spare flip-flops (108 in the base, 122 in the final, section 10)
-are on no chain.
+The longest chain sets the shift of one pattern, 673 cycles (6.73 us at 100 MHz) in the base and
+775 cycles (7.75 us) in the final. The spare flip-flops (100 in the base, 114 in the final, section
+10) are on no chain.
 
 7 Power
 =======
@@ -260,6 +274,8 @@ which sustains the stated throughput, and with extracted parasitics. The sign-of
 each register-file macro at the power of its Liberty view, which is typical-only, plus the
 specification's estimate of 1.5 mW, and the macros draw most of the power, so every figure below is
 an estimate. The workload sets the activity of every pin of the routed netlist (100% annotated).
+The table holds release 1.1's figures, from run R9 on its layouts. The derivative's figures will
+come from run R11.
 
 ============================================  ==========  ==========  =====
 Figure                                        Base        Final       Run
@@ -273,7 +289,8 @@ Worst static drop, VSS                        2.15%       2.14%       R9
 
 Each revision is measured on its own workload run. Of the macros' 90.7 mW, about 72.7 mW is what
 their Liberty view gives at the workload's clock and 18.0 mW is the 1.5 mW a macro that the sign-off
-limits add. The worst node of each rail is at a pin of a register-file macro in the south band.
+limits add. In run R9 the worst node of each rail is at a pin of a register-file macro in the south
+band.
 
 7.2 Feed Model and IR-Drop Budget
 ---------------------------------
@@ -287,35 +304,45 @@ Item                                        Value
 ==========================================  ==========================================
 Bump pitch of each rail                     50 um in x and in y
 VSS bumps against VDD bumps                 25 um east and 25 um north
-First VDD bump, block coordinates           x = 12.5 um, y = 8.5 um
-First VSS bump, block coordinates           x = 37.5 um, y = 33.5 um
+First VDD bump, block coordinates           x = 10.0 um, y = 8.5 um
+First VSS bump, block coordinates           x = 35.0 um, y = 33.5 um
 Bump pad                                    16 x 16 um, on M9
 Pads inside the outline                     12 VDD and 8 VSS
 ==========================================  ==========================================
 
 The cluster pitch must therefore be a multiple of 50 um in x and in y, and every instance must be
-placed with the same orientation (R0) and with its origin 12.5 um west and 8.5 um south of a VDD
+placed with the same orientation (R0) and with its origin 10.0 um west and 8.5 um south of a VDD
 bump. An instance that is mirrored, rotated or placed at another offset sees other feed points and
 needs a sign-off of its own. A pad that leaves the outline or touches the keep-out is not counted.
 Each pad feeds every M9 strap of its rail whose width lies under it, and the sign-off takes each
 such strap as fed at the pad's centre and 6 um north and south of it. The feed points are listed in
 the sign-off configuration of each revision.
 
-The origin was chosen so that a row of pads of each rail crosses the south part of the block, where
-the twelve macros and the ingress pin registers draw most of the current, and so that each rail has
-four columns of pads in the outline. With the first VDD bump at (25, 12.5) um, as in runs R1 to R4,
-VSS had six pads, all in rows 25 um or more north of the macros' south edge, and its drop was about
-1.5 times that of VDD.
+The block sits on the array so that a row of pads of each rail crosses the south part of the block,
+where the twelve macros (y = 11.904 to 39.904 um) and the ingress pin registers draw most of the
+current, and so that each rail keeps four columns of pads in the outline. The feed-point script
+derives the offset in x from the outline. The first VDD pad must lie inside the west edge, the last
+VSS pad inside the east edge and the last VDD pad clear of the keep-out, which in the derivative's
+outline leaves the first VDD bump between x = 8.0 and 11.832 um. The script takes the middle of
+that range on a 0.5 um step, 10.0 um. Release 1.1's offset of 12.5 um would put the fourth column
+of VSS pads 0.7 um past the east edge of the derivative, and VSS would keep only three columns.
+With the first VDD bump at (25, 12.5) um, as in runs R1 to R4, VSS had six pads, all in rows 25 um
+or more north of the macros' south edge, and its drop was about 1.5 times that of VDD.
 
 The static drop of the block is at most 3% of the supply on each rail at SS, 18.9 mV, counted from
-the feed points. Signed off with 1.5 mW added to each register-file macro, the block drops 16.0 mV
-(2.53%) on VDD and 13.5 mV (2.15%) on VSS in the base, and 15.9 mV and 13.5 mV in the final (runs
-R7 and R8). The drop of the chip grid up to the pads adds to it, so a cell of the block sees
-the chip's drop at its pads plus at most 18.9 mV. The chip grid's share of any chip-level budget is
-that budget less 18.9 mV, whatever the block measured.
+the feed points, with 1.5 mW added to each register-file macro. On the derivative's layouts, with
+the feed points above, the base drops TBD_R11 mV (TBD_R11%) on VDD and TBD_R11 mV (TBD_R11%) on VSS,
+and the final TBD_R11 mV and TBD_R11 mV (run R11). Release 1.1, with its first VDD bump at
+x = 12.5 um, dropped 16.0 mV (2.53%) on VDD and 13.5 mV (2.15%) on VSS in the base, and 15.9 mV and
+13.5 mV in the final (runs R7, R8 and R9). The drop of the chip grid up to the pads adds to the
+block's, so a cell of the block sees the chip's drop at its pads plus at most 18.9 mV. The chip
+grid's share of any chip-level budget is that budget less 18.9 mV, whatever the block measured.
 
 7.3 Power of the Two Revisions
 ------------------------------
+
+The two revisions were compared on the layouts of release 1.1, in runs R8 and R9, and the figures
+of this section are theirs. The derivative's figures will come from run R11.
 
 The sign-off power check takes the activity of every pin from one run of the testbench's workload
 on the routed netlist, simulated without cell delays, and averages it over the whole run from reset
@@ -396,7 +423,8 @@ layouts whose clock trees were rebuilt with the spare flip-flops, and it was not
 The views below are built for each revision by ``make handoff`` from a checkout of the project, with
 ``REVISION=final`` on the command line for the final revision. They are written from the routed
 layout of the final stage into ``build/mcb_<revision>/handoff/``, so all of them describe one
-layout.
+layout. The figures of sections 8.2 to 8.4 are those of the views of release 1.1 (runs R6, R8 and
+R9). The derivative's views are built in run R11, which will give its figures.
 
 ======================  ===============================================================
 File                    Content
@@ -422,11 +450,11 @@ File                    Content
 8.1 Layout and Abstract
 -----------------------
 
-The outline is 198.288 x 123.930 um. The LEF holds the 2,615 signal pins with the shape, layer and
+The outline is 194.832 x 121.770 um. The LEF holds the 2,615 signal pins with the shape, layer and
 position of the pins of the layout, and ``VDD`` and ``VSS`` as pins on the M9 straps. Both revisions
 have the same pins. Every layer that the block uses, M1 to M9 and the threshold-voltage implant
 layers, is obstructed over the whole outline. The obstruction includes the 25 x 25 um keep-out at
-the north-east corner (x from 173.288 um, y from 98.930 um), so no chip wire crosses the keep-out,
+the north-east corner (x from 169.832 um, y from 96.770 um), so no chip wire crosses the keep-out,
 and no pin lies in it or along it. The technology LEF of the kit has no overlap layer, so a placer
 that checks overlaps against the rectangular outline must be told to allow the thermal sensor and
 process monitor inside it.
@@ -515,15 +543,16 @@ held at 1, although the gate is then open; ``tests/cases/icg_held_open.tcl`` sho
 and one flop. With the value on the ``scan_en`` port, as the project's own shift constraints set it,
 the registers behind the 33 clock gates, 8,702 of the base's 10,950, would have no clock, and the
 shift reports of release 1.0 timed only the other 2,248. The hand-off shift SDC therefore holds the
-value at the SE pin of each of the 10,938 scan flops that ``scan_en`` reaches through its buffer
-tree, one ``set_case_analysis`` line a pin, and leaves the gates' test enable free. The gate's
-delay from clock to gated clock is the same with the enable free as with it at 1, and a gate's
-enable checks against ``scan_en`` are then timed as well. The load step fails on any register
-without a rising clock arrival, and every shift report times all registers of the revision. A timer
-that passes the clock through a gate held open may hold ``scan_en`` at its port instead. In run R9
-every report, shift included, clocked all 11,058 registers of the base and 12,585 of the final,
-spare flip-flops included. The spare flip-flops' scan enable is tied low, so the hand-off shift SDC
-names no pin of theirs.
+value at the SE pin of each scan flop that ``scan_en`` reaches through its buffer tree (10,938 in
+the base of release 1.1 and 10,266 in the derivative's, section 6), one ``set_case_analysis`` line
+a pin, and leaves the gates' test enable free. The gate's delay from clock to gated clock is the
+same with the enable free as with it at 1, and a gate's enable checks against ``scan_en`` are then
+timed as well. The load step fails on any register without a rising clock arrival, and every shift
+report times all registers of the revision. A timer that passes the clock through a gate held open
+may hold ``scan_en`` at its port instead. In run R9, on the layouts of release 1.1, every report,
+shift included, clocked all 11,058 registers of the base and 12,585 of the final, spare flip-flops
+included. The spare flip-flops' scan enable is tied low, so the hand-off shift SDC names no pin of
+theirs.
 
 ``make handoff`` ends with a load step. Each view is read back into a fresh session of the timer,
 once for each mode and corner, and the step fails when a view does not load or when a name in an
@@ -673,12 +702,14 @@ ps pessimistic. The attribution above was made on run R8's files and was not rep
 
 The final revision takes the place of the base in every cluster with no change at the chip level.
 The sign-off of the final compares its ports, pins, pin order and outline with the routed layout of
-the base, and runs R6, R8 and R9 found no change. The items below are the same in both revisions.
+the base, and runs R6, R8 and R9 found no change in release 1.1. The pins of the derivative's two
+routed layouts (commit ce857ce) are identical in name, layer, shape and position, and run R11 makes
+the sign-off comparison. The items below are the same in both revisions.
 
 =================  ==================================================================
 Item               Both revisions
 =================  ==================================================================
-Outline            198.288 x 123.930 um, one LEF footprint
+Outline            194.832 x 121.770 um, one LEF footprint
 Pins               2,615 signal pins with the same names, edges, layers, positions and
                    shapes, and ``VDD`` and ``VSS`` on the M9 straps
 Keep-out           25 x 25 um at the north-east corner
@@ -686,7 +717,9 @@ Clocks and ports   The same clocks, modes, port budgets, drivers and loads
 Registers          The same map below address 0x100
 =================  ==================================================================
 
-The revisions differ in the items below.
+The revisions differ in the items below. The placed cells, without taps, fill, decap cells and
+macros, and the chains are those of the derivative's routed layouts (commit ce857ce). The power is
+release 1.1's, and the derivative's will come from run R11.
 
 =========================  ===================================  ==================================
 Item                       Base                                 Final
@@ -695,9 +728,9 @@ Item                       Base                                 Final
                            output buffers, no timing arcs
 ID register                0x4D43_4200                          0x4D43_4201
 Addresses from 0x100       Answered with ERROR                  Monitor registers
-Placed cells, run R9       51,356, 810 of them spares           57,949, 915 of them spares
-Core scan chains           711 to 721 registers                 812 to 820 registers
-Power at the workload, R9  114.0 mW (estimate)                  111.5 mW (estimate)
+Placed cells               48,451, 750 of them spares           55,630, 855 of them spares
+Core scan chains           666 to 673 registers                 767 to 775 registers
+Power, release 1.1 (R9)    114.0 mW (estimate)                  111.5 mW (estimate)
 =========================  ===================================  ==================================
 
 The cluster power manager may connect ``pm_event`` in the base, where the pins stay at 0. In the
@@ -731,29 +764,30 @@ which a sweep of dead logic would remove.
 ------------------
 
 Each group holds the cells below and one TIELOx1 for all 32 of their inputs. The outputs are open.
-The counts are those of run R9.
+The counts are those of the derivative's routed layouts (commit ce857ce), with 50 groups in the
+base and 57 in the final. Release 1.1 had 54 and 61 (run R9).
 
 ==============  =========  ==========  ==========
 Cell            In group   Base        Final
 ==============  =========  ==========  ==========
-INVx1           2          108         122
-NAND2x1         2          108         122
-NOR2x1          2          108         122
-AND2x2          1          54          61
-OR2x2           1          54          61
-XOR2x2          1          54          61
-XNOR2x2         1          54          61
-AO22x1          1          54          61
-OAI22x1         1          54          61
-SDFHx1          2          108         122
-TIELOx1         1          54          61
-All             15         810         915
+INVx1           2          100         114
+NAND2x1         2          100         114
+NOR2x1          2          100         114
+AND2x2          1          50          57
+OR2x2           1          50          57
+XOR2x2          1          50          57
+XNOR2x2         1          50          57
+AO22x1          1          50          57
+OAI22x1         1          50          57
+SDFHx1          2          100         114
+TIELOx1         1          50          57
+All             15         750         855
 ==============  =========  ==========  ==========
 
 Every cell is LVT (``_ASAP7_75t_L``). The spare flip-flops are clocked from the core tree, ungated,
-except those of one group in the north of the base and two in the final, which take the fabric
-clock because the registers around them do. Their data, scan-enable and scan inputs are tied low,
-and they are on no scan chain.
+except those of one group in the north of each revision, which take the fabric clock because the
+registers around them do. Their data, scan-enable and scan inputs are tied low, and they are on no
+scan chain.
 
 10.3 Places and Reach
 ---------------------
@@ -761,24 +795,27 @@ and they are on no scan chain.
 The groups stand at the centres of the clusters of registers and logic of each region, along the
 data flow. The table gives their number and where they lie. The centre of every group, with its
 region and clock, is listed in ``doc/spares_base.csv`` and ``doc/spares_final.csv``, which the
-spares stage of the flow wrote in run R9.
+spares stage of the flow wrote for the derivative (commit ce857ce). The legalization of the later
+stages moves some spare cells (20 in the base, 63 in the final) by less than 1 um, so the group
+centres of the routed layouts lie within 0.4 um of those listed.
 
 =============================  ======  ======  ===================================================
 Region                         Base    Final   Where the groups lie
 =============================  ======  ======  ===================================================
-Ingress                        17      17      South strip below the macros, and the head-queue
+Ingress                        17      16      South strip below the macros, and the head-queue
                                                band above them
-Arbiter and crossbar           1       1       South centre, above the macro band
-Egress, west                   4       3       Beside the unit 0 to 3 pins
+Arbiter and crossbar           1       2       South centre, above the macro band
+Egress, west                   3       3       Beside the unit 0 to 3 pins
 Egress, east                   3       4       Beside the unit 4 to 7 pins
-Barrier slots                  25      26      North-west and north-east quarters, and the west
+Barrier slots                  22      21      North-west and north-east quarters, and the west
                                                and east strips
-Port monitors                  --      4       Near the monitor registers (final only)
+Port monitors                  --      5       Near the monitor registers (final only)
 Registers, AHB-Lite, FIFOs     4       6       North centre
 =============================  ======  ======  ===================================================
 
-The reach, the distance from any register to the centre of its nearest group, is 24.9 um in the
-base and 23.1 um in the final (run R9), against the plan's bound of 30 um. A fix that needs more
+The reach, the distance from any register to the centre of its nearest group, is 24.0 um in the
+base and 22.0 um in the final on the derivative's placed layouts (commit ce857ce), against the
+plan's bound of 30 um. Release 1.1 reached 24.9 um and 23.1 um (run R9). A fix that needs more
 cells of one function than the nearest group holds takes them from the next group, at a longer
 wire.
 

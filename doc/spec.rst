@@ -551,21 +551,22 @@ metal cannot resize a cell.
 The quantity follows one rule. The groups number 2% of the logic cells placed before the spares
 (ties and taps excluded), divided by the 15 cells of a group. The plan's utilization bound, 43% on
 the base and 47% on the final, caps the count, and the flow reports both. The rule's count fitted
-on both levels, as the table below shows for run R9.
+on both levels, as the table below shows for the derivative's placed layouts (commit ce857ce, run
+R11) and, for comparison, release 1.1's (run R9).
 
-==================================  ===============  ===============
-Figure                              Base             Final
-==================================  ===============  ===============
-Logic cells before the spares       40,455           45,483
-Groups by the rule                  54               61
-Groups that fit under the bound     87               101
-Spare and tie cells                 810              915
-Spare flip-flops                    108              122
-Area of the spares                  107.1 um2        121.0 um2
-Utilization without the spares      42.40%           46.28%
-Utilization with the spares         42.86%           46.80%
-Reach, worst register               24.9 um          23.1 um
-==================================  ===============  ===============
+==================================  ===============  ===============  ===============  ===============
+Figure                              Base             Final            Base, R9         Final, R9
+==================================  ===============  ===============  ===============  ===============
+Logic cells before the spares       37,691           42,930           40,455           45,483
+Groups by the rule                  50               57               54               61
+Groups that fit under the bound     154              122              87               101
+Spare and tie cells                 750              855              810              915
+Spare flip-flops                    100              114              108              122
+Area of the spares                  99.1 um2         113.0 um2        107.1 um2        121.0 um2
+Utilization without the spares      41.79%           46.07%           42.40%           46.28%
+Utilization with the spares         42.23%           46.58%           42.86%           46.80%
+Reach, worst register               24.0 um          22.0 um          24.9 um          23.1 um
+==================================  ===============  ===============  ===============  ===============
 
 The groups are placed along the data flow, not on a grid. The stage finds each region's registers
 by name, and gives each logic cell to the region that owns most registers within 10 um of it.
@@ -573,17 +574,17 @@ Each region then gets a share of the groups in proportion to its cells, at least
 cells are split into that many clusters by k-means. A group is placed at the centre of each
 cluster. A centre that falls on a macro, its halo or its channel, which hold the hold buffers, or
 within 1 um of the keep-out, moves to the nearest free point. The regions and their groups are
-listed below.
+listed below, for the derivative.
 
 =============================  ==========================================  ======  ======
 Region                         Registers found by name                     Base    Final
 =============================  ==========================================  ======  ======
-Ingress band and south strip   ``gen_port[*].u_ingress``                   17      17
-Arbiter and crossbar           ``u_arbiter``                               1       1
-Egress, west unit pins         ``gen_unit[0..3].u_egress``                 4       3
+Ingress band and south strip   ``gen_port[*].u_ingress``                   17      16
+Arbiter and crossbar           ``u_arbiter``                               1       2
+Egress, west unit pins         ``gen_unit[0..3].u_egress``                 3       3
 Egress, east unit pins         ``gen_unit[4..7].u_egress``                 3       4
-Barrier slots                  ``gen_unit[*].u_barrier``                   25      26
-Port monitors (final)          ``gen_*_monitor[*].u_monitor``              --      4
+Barrier slots                  ``gen_unit[*].u_barrier``                   22      21
+Port monitors (final)          ``gen_*_monitor[*].u_monitor``              --      5
 Registers, AHB-Lite, FIFOs     ``u_regs``, ``u_ahb_slave``, FIFOs          4       6
 =============================  ==========================================  ======  ======
 
@@ -595,12 +596,12 @@ and without the spares on the placed layout.
 
 All inputs of a group are tied low through the group's single tie cell, 32 pins on one net that
 stays inside the group. Cutting a tie pin is an ECO's first step, and it then touches only a short
-net within a few microns. A tie for each spare would add 756 cells on the base for no gain. The
+net within a few microns. A tie for each spare would add 700 cells on the base for no gain. The
 outputs are left open.
 
 The spare flip-flops are clocked from the core tree, or from the fabric tree in the one northern
-group (two on the final) whose nearest registers are clocked by ``hclk``. Each is ungated, so it
-works under any enable that a fix gives it. The 108 clock pins of the base add about 0.5 fF each to
+group whose nearest registers are clocked by ``hclk``. Each is ungated, so it
+works under any enable that a fix gives it. The 100 clock pins of the base add about 0.5 fF each to
 the leaves, and the tree builder balances them as sinks. A tied clock would save that power and
 leave the tree as it was, but a fix would then have to route a clock leaf to the flip-flop in metal,
 on a net that the tree had not balanced. The spare flip-flops are on no scan chain, with scan enable
