@@ -121,32 +121,52 @@ redo-final:
 # cell added, removed, moved or resized. The RTL stays frozen: the change's
 # patch is applied to a copy, which synthesis turns into the target netlist
 # (synth.mk), and the change list maps the difference onto spare gates.
-ECO_NAME    ?= read_only_write
-ECO_LEVEL   := $(PNR_DESIGN)_eco
-ECO_DIR     := build/$(ECO_LEVEL)
-ECO_PATCH   := tests/cases/eco_$(ECO_NAME).patch
-ECO_CHANGES := tests/cases/eco_$(ECO_NAME).eco
-ECO_SOURCE  := $(ECO_DIR)/source
-ECO_NETLIST := $(ECO_DIR)/synth/mcb.v
-ECO_FINAL   := $(ECO_DIR)/final
-ECO_START   := $(PNR_DIR)/final/mcb.def $(PNR_DIR)/eco/mcb.odb
+# Each level has its own change list, since net and spare names follow
+# its layout.
+ECO_NAME      ?= read_only_write
+ECO_LEVEL     := $(PNR_DESIGN)_eco
+ECO_DIR       := build/$(ECO_LEVEL)
+ECO_PATCH     := tests/cases/eco_$(ECO_NAME).patch
+ECO_CHANGES   := tests/cases/eco_$(ECO_NAME)_$(REVISION).eco
+ECO_DERIVED   := $(ECO_DIR)/$(notdir $(ECO_CHANGES))
+ECO_SOURCE    := $(ECO_DIR)/source
+ECO_PATCH_LOG := $(ECO_DIR)/patch.log
+ECO_NETLIST   := $(ECO_DIR)/synth/mcb.v
+ECO_FINAL     := $(ECO_DIR)/final
+
+# The stage starts from the database with fill that the final stage writes
+# beside its DEF, and reads the extraction that the timing ECO stage writes
+# beside its database. Both are made by the rules of the files listed in
+# ECO_START_FILES, which are the prerequisites.
+ECO_START_DB    := $(PNR_DIR)/final/mcb.odb
+ECO_START_SPEF  := $(PNR_DIR)/eco/mcb.spef
+ECO_START_FILES := $(PNR_DIR)/final/mcb.def $(PNR_DIR)/eco/mcb.odb
+ECO_RUN          = ECO_START=$(ECO_START_DB) ECO_START_SPEF=$(ECO_START_SPEF) $(LAYPNR) flow/eco_metal.tcl
 
 .PHONY: eco-changes eco-metal eco-metal-case
 
 eco-metal: $(ECO_FINAL)/mcb.def $(ECO_FINAL)/mcb.gds
 
 # The change list is derived from the released netlist and the target, and
-# must equal the kept one, which the stage reads.
+# must equal the kept one, which the stage reads. The derived file carries
+# the kept file's name, so that it can be copied over it.
 eco-changes: $(ECO_NETLIST) $(PNR_DIR)/final/mcb.def
 	python3 scripts/eco_changes.py --libraries $(ECO_DIR)/synth/libraries.txt --routed $(PNR_DIR)/final/mcb.v \
-	  --target $(ECO_NETLIST) --out $(ECO_DIR)/changes.eco --name eco_$(ECO_NAME)
-	diff <(grep -v '^#' $(ECO_DIR)/changes.eco) <(grep -v '^#' $(ECO_CHANGES)) \
-	  || { echo "$(ECO_CHANGES) differs from the derived $(ECO_DIR)/changes.eco"; exit 1; }
+	  --target $(ECO_NETLIST) --out $(ECO_DERIVED) --name eco_$(ECO_NAME)
+	diff $(ECO_DERIVED) $(ECO_CHANGES) \
+	  || { echo "$(ECO_CHANGES) differs from the derived $(ECO_DERIVED), which replaces it once checked"; exit 1; }
 
+# Generated net names such as _15456_ recur in every layout with another
+# meaning, so a change list is only taken with the routed netlist that it
+# was derived from, which its header names by digest.
 $(ECO_FINAL)/mcb.def: $(call stamped,flow/eco_metal.tcl $(PNR_SCRIPTS) constraints/func.sdc $(ECO_CHANGES)) \
-                      $(ECO_START)
+                      $(ECO_START_FILES)
+	@digest=$$(sed -n 's/^# routed sha256 //p' $(ECO_CHANGES)); \
+	if [ -z "$$digest" ] || [ "$$digest" != "$$(sha256sum < $(PNR_DIR)/final/mcb.v | cut -d ' ' -f 1)" ]; then \
+	  echo "$(ECO_CHANGES) was not derived from $(PNR_DIR)/final/mcb.v; make eco-changes derives it"; exit 1; \
+	fi
 	mkdir -p $(ECO_FINAL)
-	ECO_CHANGES=$(ECO_CHANGES) ECO_DIR=$(ECO_FINAL) $(LAYPNR) flow/eco_metal.tcl > $(ECO_FINAL)/eco_metal.log 2>&1 \
+	ECO_CHANGES=$(ECO_CHANGES) ECO_DIR=$(ECO_FINAL) $(ECO_RUN) > $(ECO_FINAL)/eco_metal.log 2>&1 \
 	  || { grep -v -e '^read ' -e '^\[INFO' $(ECO_FINAL)/eco_metal.log | tail -n 30; rm -f $@; exit 1; }
 	grep -h '^eco_metal:' $(ECO_FINAL)/eco_metal.log
 
@@ -159,14 +179,14 @@ $(ECO_FINAL)/mcb.gds: $(call stamped,scripts/stream_gds.py) $(ECO_FINAL)/mcb.def
 # (.tcl) is made during the ECO's own change as its hook.
 ECO_CASES := tests/cases/eco_spare_missing.eco tests/cases/eco_spare_far.eco tests/cases/eco_cell_moved.tcl
 
-eco-metal-case: $(ECO_START) $(ECO_CHANGES)
+eco-metal-case: $(ECO_START_FILES) $(ECO_CHANGES)
 	@failed=0; \
 	for case in $(ECO_CASES); do \
 	  expect=$$(sed -n 's/^# expect: //p' $$case); \
 	  out=$(ECO_DIR)/case/$$(basename $$case | sed 's/\.[a-z]*$$//'); \
 	  mkdir -p $$out; \
 	  if [ "$${case##*.}" = tcl ]; then changes=$(ECO_CHANGES); hook=$$case; else changes=$$case; hook=; fi; \
-	  ECO_CHANGES=$$changes ECO_HOOK=$$hook ECO_DIR=$$out $(LAYPNR) flow/eco_metal.tcl > $$out/eco_metal.log 2>&1; \
+	  ECO_CHANGES=$$changes ECO_HOOK=$$hook ECO_DIR=$$out $(ECO_RUN) > $$out/eco_metal.log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] || [ -z "$$expect" ] || ! grep -q "$$expect" $$out/eco_metal.log; then \
 	    echo "$$case: exit $$status, without '$$expect'"; failed=1; continue; \

@@ -268,6 +268,97 @@ check-bench-cases: $(SIM_SOURCES) $(SIM_ICG_MODEL) $(SIM_DESIGN)
 	done
 
 # ------------------------------------------------------------------
+# Bench on the patched RTL of a metal-only ECO
+# ------------------------------------------------------------------
+
+ECO_BENCH_EXPECT     ?= tests/cases/eco_$(ECO_NAME).runs
+ECO_BENCH_OUT        ?= $(ECO_DIR)/bench
+ECO_BENCH_SIMULATORS ?= verilator poppy
+ECO_BENCH_TIMEOUT_S  ?= 900
+ECO_BENCH_RTL        := $(addprefix $(ECO_SOURCE)/,$(SIM_RTL))
+ECO_BENCH_VERILATOR  := $(ECO_BENCH_OUT)/verilator/mcb_tb
+
+# Built at -O0, as the bench cases are, because the run selection takes
+# over ten minutes to compile at Verilator's default optimization.
+$(ECO_BENCH_VERILATOR): $(ECO_PATCH_LOG) $(SIM_MACROS) $(SIM_BENCH) $(SIM_ICG_MODEL) $(SIM_DESIGN)
+	@mkdir -p $(@D)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module mcb_tb -Mdir $(@D) -o mcb_tb -j $(SIM_THREADS) $(SIM_DEFS) \
+	  -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" \
+	  $(SIM_ICG_MODEL) $(ECO_BENCH_RTL) $(SIM_MACROS) $(SIM_BENCH) > $(@D)/build.log 2>&1 \
+	  || { tail -40 $(@D)/build.log; rm -f $@; exit 1; }
+
+# Every run of the level's bench on the patched copy of the RTL, in each
+# simulator. The runs that the expectation file lists must fail, because
+# they check the behaviour that the change alters, and every other run
+# must pass. Where the file has an "# expect:" line, each failure must
+# show its text. A run without a verdict (a crash, a time-out or a log
+# with no BENCH line) fails the check whatever the file lists. The table
+# gives each run's verdict and its first failure.
+.PHONY: eco-bench
+eco-bench: $(ECO_PATCH_LOG) $(SIM_MACROS) $(SIM_BENCH) $(SIM_DESIGN) $(ECO_BENCH_EXPECT) \
+           $(if $(filter verilator,$(ECO_BENCH_SIMULATORS)),$(ECO_BENCH_VERILATOR))
+	@mkdir -p $(ECO_BENCH_OUT)
+	@$(call SIM_LIST,$(ECO_BENCH_OUT))
+	@grep -v -e '^#' -e '^[[:space:]]*$$' $(ECO_BENCH_EXPECT) | sort > $(ECO_BENCH_OUT)/expected.txt
+	@table=$(ECO_BENCH_OUT)/table.txt; \
+	expect=$$(sed -n 's/^# expect: //p' $(ECO_BENCH_EXPECT)); \
+	failed=0; \
+	printf '%-10s %-24s %-8s %s\n' simulator run verdict "first failure" > $$table; \
+	for simulator in $(ECO_BENCH_SIMULATORS); do \
+	  folder=$(ECO_BENCH_OUT)/$$simulator; \
+	  mkdir -p $$folder; \
+	  : > $$folder/failing.txt; \
+	  unexplained=0; \
+	  while read -r args; do \
+	    name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
+	    log=$$folder/$$name.log; \
+	    case $$simulator in \
+	      verilator) \
+	        timeout $(ECO_BENCH_TIMEOUT_S) $(ECO_BENCH_VERILATOR) $$args +period_ns=$(SIM_PERIOD) \
+	          < /dev/null > $$log 2>&1 ;; \
+	      poppy) \
+	        timeout $(ECO_BENCH_TIMEOUT_S) poppy sim --timescale 1ns/1ps --top mcb_tb --threads $(SIM_THREADS) \
+	          --seed 1 $(SIM_DEFS) -v $(SIM_KIT_SEQ) $(ECO_BENCH_RTL) $(SIM_MACROS) $(SIM_BENCH) \
+	          $$args +period_ns=$(SIM_PERIOD) < /dev/null > $$log 2>&1 ;; \
+	      *) echo "no rule for the simulator $$simulator" > $$log; false ;; \
+	    esac; \
+	    status=$$?; \
+	    last=$$(grep '^BENCH ' $$log | tail -n 1); \
+	    if [ $$status -eq 124 ]; then \
+	      verdict=NONE; message="time-out after $(ECO_BENCH_TIMEOUT_S) s"; \
+	    elif [ $$status -le 1 ] && grep -q '^BENCH FAIL' $$log; then \
+	      verdict=FAIL; \
+	      message=$$(grep -m 1 '^BENCH FAIL' $$log | sed 's/^BENCH FAIL at [0-9.]* ns\(, cycle [0-9]*\)\{0,1\}: //'); \
+	      echo "$$args" >> $$folder/failing.txt; \
+	    elif [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
+	      verdict=PASS; message=; \
+	    else \
+	      verdict=NONE; message="exit $$status, $$(tail -n 1 $$log)"; \
+	    fi; \
+	    if [ $$verdict = NONE ]; then \
+	      echo "eco-bench: $$simulator: $$args gave no verdict"; unexplained=1; \
+	    elif [ $$verdict = FAIL ] && [ -n "$$expect" ] && ! echo "$$message" | grep -qF -- "$$expect"; then \
+	      echo "eco-bench: $$simulator: $$args failed without '$$expect'"; unexplained=1; \
+	    fi; \
+	    printf '%-10s %-24s %-8s %s\n' $$simulator "$$args" $$verdict "$$message" >> $$table; \
+	  done < $(ECO_BENCH_OUT)/runs.txt; \
+	  sort -o $$folder/failing.txt $$folder/failing.txt; \
+	  if ! cmp -s $$folder/failing.txt $(ECO_BENCH_OUT)/expected.txt; then \
+	    echo "eco-bench: $$simulator: the failing runs differ from $(ECO_BENCH_EXPECT)"; \
+	    diff $(ECO_BENCH_OUT)/expected.txt $$folder/failing.txt \
+	      | sed -n 's/^</  expected to fail, did not:/p; s/^>/  failed, not expected:/p'; \
+	    failed=1; \
+	  elif [ $$unexplained -ne 0 ]; then \
+	    failed=1; \
+	  else \
+	    echo "eco-bench: $$simulator: the failing runs are exactly those of $(ECO_BENCH_EXPECT)"; \
+	  fi; \
+	done; \
+	cat $$table; \
+	exit $$failed
+
+# ------------------------------------------------------------------
 # Power over the workload's traffic, on the routed netlist
 # ------------------------------------------------------------------
 

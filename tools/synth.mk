@@ -35,16 +35,23 @@ $(SYNTH_NETLIST): $(call stamped,tools/synth.tcl constraints/func.sdc $(SYNTH_DE
 
 # The RTL stays frozen, so the ECO's patch (pnr.mk names it) is applied to a
 # copy of the sources in the build folder, which the same script synthesizes
-# into the target netlist of the change.
+# into the target netlist of the change. The bench on the patched RTL
+# (sim.mk) reads the same copy. The patch's log marks a complete copy.
+.PHONY: eco-source
+eco-source: $(ECO_PATCH_LOG)
 eco-synth: $(ECO_NETLIST)
 
-$(ECO_NETLIST): $(call stamped,tools/synth.tcl constraints/func.sdc $(SYNTH_DESIGN) $(SYNTH_RTL) $(ECO_PATCH))
-	rm -rf $(ECO_SOURCE) $(ECO_DIR)/synth
-	mkdir -p $(ECO_SOURCE)/tools $(ECO_DIR)/synth
+$(ECO_PATCH_LOG): $(call stamped,tools/synth.tcl constraints/func.sdc $(SYNTH_DESIGN) $(SYNTH_RTL) $(ECO_PATCH))
+	rm -rf $(ECO_SOURCE) $@
+	mkdir -p $(ECO_SOURCE)/tools
 	cp -r rtl designs constraints $(ECO_SOURCE)/
 	cp tools/synth.tcl $(ECO_SOURCE)/tools/
-	patch -d $(ECO_SOURCE) -p1 < $(ECO_PATCH) > $(ECO_DIR)/synth/patch.log \
-	  || { cat $(ECO_DIR)/synth/patch.log; exit 1; }
+	patch -d $(ECO_SOURCE) -p1 < $(ECO_PATCH) > $@.partial || { cat $@.partial; rm -f $@.partial; exit 1; }
+	mv $@.partial $@
+
+$(ECO_NETLIST): $(ECO_PATCH_LOG)
+	rm -rf $(ECO_DIR)/synth
+	mkdir -p $(ECO_DIR)/synth
 	cd $(ECO_SOURCE) && gatesyn tools/synth.tcl -revision $(REVISION) -out ../synth -threads $(SYNTH_THREADS) \
 	  > ../synth/synth.log 2>&1 || { tail -n 30 ../synth/synth.log; rm -f ../synth/mcb.v; exit 1; }
 	grep -e 'FLOW-040' -e 'PROOF-001' $(ECO_DIR)/synth/synth.log
