@@ -81,9 +81,9 @@ signoff-level: final check-floorplan check-xprop
 	$(MAKE) handoff handoff-case || failed=1; \
 	exit $$failed
 
-# The metal-only ECO's rehearsal (tools/pnr.mk) has its own configuration,
-# with the base's limits and a [frozen] table. It is no release level and
-# stays out of make signoff.
+# The metal-only ECO's rehearsal (tools/pnr.mk) has its own configuration
+# for each level, with that level's limits and a [frozen] table against its
+# routed layout. It is no release level and stays out of make signoff.
 ECO_CHECKS       := frozen,equiv,rtl,timing,routing,drc,lvs
 ECO_SIGNOFF_JOBS ?= 3
 
