@@ -16,9 +16,11 @@ configuration and status are reached over AHB-Lite on the fabric clock at 400 MH
 These notes describe the area-recovery derivative, whose RTL and outline were frozen at commit
 ce857ce. It has 20 barrier slots for each unit in place of the 24 of release 1.1, and its outline of
 443 rows is 849.1 um2 smaller than release 1.1's 198.288 x 123.930 um (Iller-MCB Block
-Specification, section 6.1). Its layout figures are read from the routed layouts of that commit, and
-its sign-off figures will come from run R11. Figures that are still release 1.1's are marked with
-their runs.
+Specification, section 6.1). It was signed off in run R11, which rebuilt both revisions from a clean
+checkout of commit 05184c4 with that RTL and outline and ended SIGNOFF PASS on both levels. Its
+figures come from that run or from the routed layouts of commit ce857ce, which the run reproduced.
+Figures of release 1.1 are given for comparison, or where an analysis was not repeated on the
+derivative, and are marked with their runs.
 
 The base and final revisions share one outline and one pin map, and the final takes the place of
 the base with no change at the chip level (section 9). The views that the chip receives are listed
@@ -47,8 +49,8 @@ Both clock pins are on the north edge near the centre, ``hclk`` at x = 103.596 u
 at x = 104.848 um. Mode ``func`` holds ``scan_en`` at 0. Mode ``shift`` holds it at 1, with both
 clocks at 100 MHz. Release 1.1 was signed off for setup at the SS corner (0.63 V, 100 C) and for
 hold at the FF corner, with 5% OCV on cells and nets, 10% on the register-file macros, and a clock
-uncertainty of 27 ps for setup and 8 ps for hold, and run R11 holds the derivative to the same
-targets. The uncertainty must cover the jitter of the chip's clocks at the block's pins.
+uncertainty of 27 ps for setup and 8 ps for hold, and the derivative was signed off to the same
+targets in run R11. The uncertainty must cover the jitter of the chip's clocks at the block's pins.
 
 2.2 Port Budgets
 ----------------
@@ -84,25 +86,26 @@ has a small tree of its own in the north centre. ``make clock-report`` gives the
 (the mean clock arrival at the registers) and the skew (the spread from the first to the last
 register) of each clock at the SS, TT and FF corners of the routed layout, and the timing reports of
 the hand-off views give the same for each mode (section 8.3). The table below holds the figures of
-run R9 (commit d828bd7), the layouts of release 1.1 with their spare cells, in ps, for the registers
-of each clock. The derivative's figures will come from run R11.
+run R11 (commit 05184c4), the derivative's layouts with their spare cells, in ps, for the registers
+of each clock.
 
 ============  ======  ==========  ==========  ==========  ==========
 Clock         Corner  Insertion,  Skew,       Insertion,  Skew,
                       base        base        final       final
 ============  ======  ==========  ==========  ==========  ==========
-``core_clk``  SS      280.3       21.0        256.6       15.0
-``core_clk``  TT      202.0       15.7        183.9       13.9
-``core_clk``  FF      157.3       15.9        142.5       13.5
-``hclk``      SS      79.5        2.2         96.7        1.5
-``hclk``      TT      56.7        2.2         69.6        1.8
-``hclk``      FF      43.7        2.2         54.3        2.3
+``core_clk``  SS      245.7       13.0        303.2       22.2
+``core_clk``  TT      176.2       12.0        218.1       18.3
+``core_clk``  FF      137.0       13.2        169.2       20.5
+``hclk``      SS      79.4        2.8         91.7        1.6
+``hclk``      TT      57.3        2.5         65.8        1.7
+``hclk``      FF      44.7        2.3         51.0        2.1
 ============  ======  ==========  ==========  ==========  ==========
 
-In run R9 the clock pins of the twelve macros arrive within 1 ps of the registers' mean at SS on the
-base and within 3 ps on the final. The Liberty views give each clock's latency at their own corner.
-The final's core tree in run R9 is 24 ps shorter at SS than the base's, so a chip that takes the
-final in place of the base must time its core-clock ports again with the final's views.
+In run R11 the clock pins of the twelve macros arrive on average 1.3 ps before the registers' mean
+at SS on the base and 1.8 ps after it on the final. The Liberty views give each clock's latency at
+their own corner. The final's core tree in run R11 is 57.5 ps longer at SS than the base's, where
+release 1.1's was 23.7 ps shorter (run R9, commit d828bd7). A chip that takes the final in place of
+the base must therefore time its core-clock ports again with the final's views.
 
 3 Resets and Power-Up
 =====================
@@ -259,9 +262,10 @@ Chain  Clock         Input            Output            Base        Final
 All                                                     10,266      11,779
 =====  ============  ===============  ================  ==========  ==========
 
-The longest chain sets the shift of one pattern, 673 cycles (6.73 us at 100 MHz) in the base and
-775 cycles (7.75 us) in the final. The spare flip-flops (100 in the base, 114 in the final, section
-10) are on no chain.
+In run R11 (commit 05184c4) the scan shift simulation passed through all 16 chains of each revision,
+10,266 registers in the base and 11,779 in the final. The longest chain sets the shift of one
+pattern, 673 cycles (6.73 us at 100 MHz) in the base and 775 cycles (7.75 us) in the final. The
+spare flip-flops (100 in the base, 114 in the final, section 10) are on no chain.
 
 7 Power
 =======
@@ -274,23 +278,35 @@ which sustains the stated throughput, and with extracted parasitics. The sign-of
 each register-file macro at the power of its Liberty view, which is typical-only, plus the
 specification's estimate of 1.5 mW, and the macros draw most of the power, so every figure below is
 an estimate. The workload sets the activity of every pin of the routed netlist (100% annotated).
-The table holds release 1.1's figures, from run R9 on its layouts. The derivative's figures will
-come from run R11.
+The table holds the derivative's figures from the sign-off power and drop checks of run R11 (commit
+05184c4).
 
 ============================================  ==========  ==========  =====
 Figure                                        Base        Final       Run
 ============================================  ==========  ==========  =====
-Power at the workload, SS                     114.0 mW    111.5 mW    R9
-Part drawn by the twelve macros               90.7 mW     90.7 mW     R9
-Current in each rail at 0.63 V                181 mA      177 mA      R9
-Worst static drop, VDD                        2.53%       2.52%       R9
-Worst static drop, VSS                        2.15%       2.14%       R9
+Power at the workload, SS                     112.9 mW    110.9 mW    R11
+Part drawn by the twelve macros               90.7 mW     90.6 mW     R11
+Clock tree and clock gates                    4.5 mW      4.6 mW      R11
+Registers                                     10.2 mW     9.1 mW      R11
+Logic                                         7.5 mW      6.5 mW      R11
+Current in each rail at 0.63 V                179 mA      176 mA      R11
+Worst static drop, VDD                        2.38%       2.37%       R11
+Worst static drop, VSS                        2.23%       2.23%       R11
 ============================================  ==========  ==========  =====
 
-Each revision is measured on its own workload run. Of the macros' 90.7 mW, about 72.7 mW is what
-their Liberty view gives at the workload's clock and 18.0 mW is the 1.5 mW a macro that the sign-off
-limits add. In run R9 the worst node of each rail is at a pin of a register-file macro in the south
-band.
+Each revision is measured on its own workload run. Of the macros' 90.6 to 90.7 mW, about 72.7 mW is
+what their Liberty view gives at the workload's clock and 18.0 mW is the 1.5 mW a macro that the
+sign-off limits add. Release 1.1 drew 114.0 mW in the base and 111.5 mW in the final (run R9).
+
+The worst node of each rail is at a pin of a register-file macro in the south band, at the same
+place in both revisions (run R11), as listed below.
+
+=====  ==================================================  ====================
+Rail   Worst node                                          Position
+=====  ==================================================  ====================
+VDD    ``gen_port[3].u_ingress.u_buffer_header.u_macro``   (153.868, 25.824) um
+VSS    ``gen_port[2].u_ingress.u_buffer_high.u_macro``     (116.338, 25.824) um
+=====  ==================================================  ====================
 
 7.2 Feed Model and IR-Drop Budget
 ---------------------------------
@@ -331,18 +347,21 @@ or more north of the macros' south edge, and its drop was about 1.5 times that o
 
 The static drop of the block is at most 3% of the supply on each rail at SS, 18.9 mV, counted from
 the feed points, with 1.5 mW added to each register-file macro. On the derivative's layouts, with
-the feed points above, the base drops TBD_R11 mV (TBD_R11%) on VDD and TBD_R11 mV (TBD_R11%) on VSS,
-and the final TBD_R11 mV and TBD_R11 mV (run R11). Release 1.1, with its first VDD bump at
-x = 12.5 um, dropped 16.0 mV (2.53%) on VDD and 13.5 mV (2.15%) on VSS in the base, and 15.9 mV and
-13.5 mV in the final (runs R7, R8 and R9). The drop of the chip grid up to the pads adds to the
-block's, so a cell of the block sees the chip's drop at its pads plus at most 18.9 mV. The chip
-grid's share of any chip-level budget is that budget less 18.9 mV, whatever the block measured.
+the feed points above, the base drops 15.0 mV (2.38%) on VDD and 14.1 mV (2.23%) on VSS, and the
+final 14.9 mV (2.37%) and 14.0 mV (2.23%) (run R11, commit 05184c4). Release 1.1, with its first VDD
+bump at x = 12.5 um, dropped 16.0 mV (2.53%) on VDD and 13.5 mV (2.15%) on VSS in the base, and
+15.9 mV and 13.5 mV in the final (runs R7, R8 and R9). The drop of the chip grid up to the pads adds
+to the block's, so a cell of the block sees the chip's drop at its pads plus at most 18.9 mV. The
+chip grid's share of any chip-level budget is that budget less 18.9 mV, whatever the block measured.
 
 7.3 Power of the Two Revisions
 ------------------------------
 
-The two revisions were compared on the layouts of release 1.1, in runs R8 and R9, and the figures
-of this section are theirs. The derivative's figures will come from run R11.
+The two revisions were compared on the layouts of release 1.1, in runs R8 and R9, and every figure
+of this section is theirs. The comparison, the power over a window of like traffic included, was not
+repeated on the derivative. On the derivative's layouts the sign-off power check of run R11 (commit
+05184c4) gave 112.9 mW in the base over a workload run of 2,584.85 ns and 110.9 mW in the final
+over 3,597.35 ns (section 7.1), so the final again reads 1.9 mW less on a run 39% longer.
 
 The sign-off power check takes the activity of every pin from one run of the testbench's workload
 on the routed netlist, simulated without cell delays, and averages it over the whole run from reset
@@ -423,8 +442,9 @@ layouts whose clock trees were rebuilt with the spare flip-flops, and it was not
 The views below are built for each revision by ``make handoff`` from a checkout of the project, with
 ``REVISION=final`` on the command line for the final revision. They are written from the routed
 layout of the final stage into ``build/mcb_<revision>/handoff/``, so all of them describe one
-layout. The figures of sections 8.2 to 8.4 are those of the views of release 1.1 (runs R6, R8 and
-R9). The derivative's views are built in run R11, which will give its figures.
+layout. The derivative's views were written and read back in run R11 (commit 05184c4), and the
+figures of sections 8.2 and 8.3 are that run's unless marked. Section 8.4 traces the difference
+between the views and sign-off on the views of release 1.1 (runs R8 and R9).
 
 ======================  ===============================================================
 File                    Content
@@ -491,24 +511,23 @@ unchanged, and the slack of every port is compared with the slack that the netli
 differ. The wire from the ``core_clk`` pin to the root buffer of the tree is a pin capacitance in
 the view, so the driver of the clock port sees another load than in the netlist, and the slack of
 the core-clock ports moves by a few picoseconds in either direction. Where the view gives a port
-more hold slack than the netlist, the chip must keep that difference as a margin. In run R9 the
-views gave at most the hold slack below more than the netlist, at the port named, and this is the
-hold margin that the Liberty views give away. Runs R6 and R8 gave up to 2.1 ps on the base and
-4.8 ps on the final.
+more hold slack than the netlist, the chip must keep that difference as a margin. In run R11 the
+derivative's views gave at most the hold slack below more than the netlist, at the port named, and
+this is the hold margin that the Liberty views give away. On release 1.1's layouts run R9 gave at
+most 1.4 ps on the base and 2.6 ps on the final, and runs R6 and R8 up to 2.1 ps and 4.8 ps.
 
 ========  ===========================  ===========================
 Corner    Base                         Final
 ========  ===========================  ===========================
-SS        1.3 ps, ``cu_4_be[6]``       2.2 ps, ``cu_6_credit``
-TT        1.3 ps, ``cu_2_be[9]``       2.5 ps, ``cu_6_credit``
-FF        1.4 ps, ``cu_0_data[92]``    2.6 ps, ``cu_6_credit``
+SS        0.9 ps, ``scan_in[11]``      2.5 ps, ``cu_6_credit``
+TT        1.3 ps, ``scan_in[11]``      3.1 ps, ``cu_6_credit``
+FF        1.4 ps, ``scan_in[11]``      2.7 ps, ``cu_6_credit``
 ========  ===========================  ===========================
 
 A chip that times the block with its Liberty view must add at least 4.8 ps to the hold
 requirement of the core-clock ports of the final, and 2.1 ps of the base, or time those ports with
-the netlist and SPEF. Some
-AHB-Lite inputs reach the slave's registers through several gates, and the view gives their checks
-less slack than the netlist, which is on the safe side.
+the netlist and SPEF. Some AHB-Lite inputs reach the slave's registers through several gates, and
+the view gives their checks less slack than the netlist, which is on the safe side.
 
 ``scan_en``, which is held at 0 in mode ``func``, has no arcs, nor has ``htrans[0]``, because the
 block tells transfer types apart by ``htrans[1]`` alone. In the base revision ``pm_event[11:0]`` are
@@ -542,16 +561,19 @@ drops the rising clock edge through the kit's clock gate (``ICGx1``) when either
 held at 1, although the gate is then open; ``tests/cases/icg_held_open.tcl`` shows it on one gate
 and one flop. With the value on the ``scan_en`` port, as the project's own shift constraints set it,
 the registers behind the 33 clock gates, 8,702 of the base's 10,950, would have no clock, and the
-shift reports of release 1.0 timed only the other 2,248. The hand-off shift SDC therefore holds the
-value at the SE pin of each scan flop that ``scan_en`` reaches through its buffer tree (10,938 in
-the base of release 1.1 and 10,266 in the derivative's, section 6), one ``set_case_analysis`` line
-a pin, and leaves the gates' test enable free. The gate's delay from clock to gated clock is the
-same with the enable free as with it at 1, and a gate's enable checks against ``scan_en`` are then
-timed as well. The load step fails on any register without a rising clock arrival, and every shift
-report times all registers of the revision. A timer that passes the clock through a gate held open
-may hold ``scan_en`` at its port instead. In run R9, on the layouts of release 1.1, every report,
-shift included, clocked all 11,058 registers of the base and 12,585 of the final, spare flip-flops
-included. The spare flip-flops' scan enable is tied low, so the hand-off shift SDC names no pin of
+shift reports of release 1.0 timed only the other 2,248. In run R11 a copy of the derivative's base
+shift SDC with the value moved to the port left 8,030 of its 10,378 registers without a clock, and
+the load step refused it. The hand-off shift SDC therefore holds the value at the SE pin of each
+scan flop that ``scan_en`` reaches through its buffer tree, one ``set_case_analysis`` line a pin,
+and leaves the gates' test enable free. In run R11 these are 10,266 pins in the derivative's base
+and 11,779 in its final (section 6), against 10,938 in the base of release 1.1. The gate's delay
+from clock to gated clock is the same with the enable free as with it at 1, and a gate's enable
+checks against ``scan_en`` are then timed as well. The load step fails on any register without a
+rising clock arrival, and every shift report times all registers of the revision. A timer that
+passes the clock through a gate held open may hold ``scan_en`` at its port instead. In run R11 every
+report, shift included, clocked all 10,378 registers of the derivative's base and 11,905 of its
+final, spare flip-flops included, as run R9 clocked all 11,058 and 12,585 on the layouts of release
+1.1. The spare flip-flops' scan enable is tied low, so the hand-off shift SDC names no pin of
 theirs.
 
 ``make handoff`` ends with a load step. Each view is read back into a fresh session of the timer,
@@ -591,8 +613,28 @@ Report                          Content
                                 netlist, with their difference
 ==============================  ==============================================================
 
+In run R11 every view of both revisions loaded, every name matched and every loaded net had
+parasitics. The load step read the worst slack below in ps, from ``mcb.v`` and ``mcb.spef`` with the
+SDC of each mode and corner.
+
+======  ======  ==========  ==========  ==========  ==========
+Mode    Corner  Setup,      Hold,       Setup,      Hold,
+                base        base        final       final
+======  ======  ==========  ==========  ==========  ==========
+func    SS      69.9        18.4        73.6        19.4
+func    TT      238.8       10.4        205.3       11.8
+func    FF      275.1       4.9         251.6       6.2
+shift   SS      209.7       18.0        180.3       19.4
+shift   TT      419.4       10.8        394.8       11.8
+shift   FF      530.0       6.5         510.0       6.2
+======  ======  ==========  ==========  ==========  ==========
+
 8.4 Hand-off Timing against Sign-off
 ------------------------------------
+
+The analysis of this section was made on the layouts of release 1.1, with the files of runs R8 and
+R9, and was not repeated on the derivative. The derivative's own figures against sign-off close the
+section.
 
 The load step times each revision with ``mcb.v``, ``mcb.spef`` and the SDC of the corner, and in
 run R8 (commit 4c77b6f524aecb0657fe79d8936182c51d61ae09) it read up to 7 ps less slack than the
@@ -686,16 +728,39 @@ reference arrival, show 1.14 ps of hold slack where sign-off shows 7.70 ps on th
 worst hold path of sign-off, at ``scan_in[13]``, reads 3.61 ps in the views and 4.38 ps in
 sign-off.
 
-The hand-off views are thus pessimistic against sign-off by 5.0 ps (base) and 7.0 ps (final) for
-setup at SS, and by 3.2 ps for hold at FF in the final. In the base at FF they give the AHB-Lite
-input ``hwdata[11]`` 5.41 ps of hold slack where sign-off gives 4.80 ps. A chip that times the base
-with ``mcb.v`` and ``mcb.spef`` must keep 0.61 ps of hold margin at the AHB-Lite inputs, and one
-that times it with the Liberty views must keep it on top of the margins of section 8.2. A chip that
-needs the signed-off figures must time the block with the sign-off extraction of the same layout.
+In run R8 the hand-off views are thus pessimistic against sign-off by 5.0 ps (base) and 7.0 ps
+(final) for setup at SS, and by 3.2 ps for hold at FF in the final. In the base at FF they give the
+AHB-Lite input ``hwdata[11]`` 5.41 ps of hold slack where sign-off gives 4.80 ps. A chip that times
+the base with ``mcb.v`` and ``mcb.spef`` must keep 0.61 ps of hold margin at the AHB-Lite inputs,
+and one that times it with the Liberty views must keep it on top of the margins of section 8.2. A
+chip that needs the signed-off figures must time the block with the sign-off extraction of the same
+layout.
 
 On the layouts of release 1.1 (run R9) the load step read 69.6 ps of setup slack at SS on the base
 and 76.0 ps on the final, against sign-off's 74.8 ps and 79.4 ps, so the views stay 5.2 ps and 3.4
-ps pessimistic. The attribution above was made on run R8's files and was not repeated on run R9's.
+ps pessimistic. The attribution above was made on run R8's files and was repeated neither on run
+R9's nor on the derivative's.
+
+The worst slack of the derivative's views and that of its sign-off timing check in mode ``func`` are
+compared below in ps (run R11, commit 05184c4). The difference is that of the views less sign-off.
+
+=================  ==========  ==========  ==========
+Check              Hand-off    Sign-off    Difference
+                   views
+=================  ==========  ==========  ==========
+Base, setup SS     69.9        74.0        -4.1
+Base, hold FF      4.9         5.8         -0.9
+Final, setup SS    73.6        78.6        -5.0
+Final, hold FF     6.2         4.9         +1.3
+=================  ==========  ==========  ==========
+
+The views stay pessimistic for setup at SS. At FF the worst hold path is the same in both timings of
+each revision, from ``cu_7_arm_bytes[12]`` to ``gen_unit[7].u_barrier.arm_bytes_q[12]`` in the base
+and from ``gen_port[2].u_ingress.read_pointer[0]`` to the low payload macro of port 2 in the final.
+On the final's path the views give 1.3 ps more hold slack than sign-off. A chip that times the
+derivative's final with ``mcb.v`` and ``mcb.spef`` must therefore keep at least 1.3 ps of hold
+margin at FF. No other path was compared, so a chip that needs the signed-off hold figures must time
+the block with the sign-off extraction of the same layout.
 
 9 Final Revision in Place of the Base
 =====================================
@@ -703,8 +768,9 @@ ps pessimistic. The attribution above was made on run R8's files and was not rep
 The final revision takes the place of the base in every cluster with no change at the chip level.
 The sign-off of the final compares its ports, pins, pin order and outline with the routed layout of
 the base, and runs R6, R8 and R9 found no change in release 1.1. The pins of the derivative's two
-routed layouts (commit ce857ce) are identical in name, layer, shape and position, and run R11 makes
-the sign-off comparison. The items below are the same in both revisions.
+routed layouts (commit ce857ce) are identical in name, layer, shape and position, and the sign-off
+of the final in run R11 (commit 05184c4) found no change of ports, pins, pin order or outline
+against the base's routed layout. The items below are the same in both revisions.
 
 =================  ==================================================================
 Item               Both revisions
@@ -718,8 +784,8 @@ Registers          The same map below address 0x100
 =================  ==================================================================
 
 The revisions differ in the items below. The placed cells, without taps, fill, decap cells and
-macros, and the chains are those of the derivative's routed layouts (commit ce857ce). The power is
-release 1.1's, and the derivative's will come from run R11.
+macros, and the chains are those of the derivative's routed layouts (commit ce857ce), which run R11
+rebuilt. The power is the sign-off figure of run R11 (section 7.1).
 
 =========================  ===================================  ==================================
 Item                       Base                                 Final
@@ -730,7 +796,7 @@ ID register                0x4D43_4200                          0x4D43_4201
 Addresses from 0x100       Answered with ERROR                  Monitor registers
 Placed cells               48,451, 750 of them spares           55,630, 855 of them spares
 Core scan chains           666 to 673 registers                 767 to 775 registers
-Power, release 1.1 (R9)    114.0 mW (estimate)                  111.5 mW (estimate)
+Power at the workload, SS  112.9 mW (estimate)                  110.9 mW (estimate)
 =========================  ===================================  ==================================
 
 The cluster power manager may connect ``pm_event`` in the base, where the pins stay at 0. In the
