@@ -889,9 +889,10 @@ wire.
 --------------------
 
 The block's own flow has a scripted metal-only ECO stage on the routed database (``make
-eco-metal``), which run R10 rehearsed on the base of release 1.1. A change is given as a list of new
-gates and connections, drawn from the edited netlist. Each new gate takes the nearest free spare of
-its function, its inputs are cut from the tie net, and the changed nets are routed again. The stage
+eco-metal``), which run R10 rehearsed on the base of release 1.1 and run R12 on the base and the
+final of the derivative. A change is given as a list of new gates and connections, drawn from the
+edited netlist. Each new gate takes the nearest free spare of its function, its inputs are cut
+from the tie net, and the changed nets are routed again. The stage
 adds, removes, moves and resizes no cell and leaves the fill as it was, so the base layers do not
 change. It refuses a change that needs a cell with no free spare of its function within the reach of
 30 um. A fix is made by the block's owner on the block's database, and the chip receives new views

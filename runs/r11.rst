@@ -28,8 +28,8 @@ Both levels ended SIGNOFF PASS, with no configuration eased against run R9.
 
 The final's ``[frozen]`` table found 0 changes of ports, pins, pin order and outline against the
 base's routed layout. The structure check listed the same constant outputs and unread input as in
-run R9 (12 constant outputs on the base, one unread input on both), and the equivalence check
-proved every output, register and macro input on both levels. The project's own checks passed on both
+run R9 (12 constant outputs on the base, one unread input on both), and the equivalence check proved
+every output, register and macro input on both levels. The project's own checks passed on both
 levels, and the hand-off views were written and read back.
 
 2 Figures against Run R9
