@@ -8,6 +8,7 @@
 #   SWAP_CORNER   ss, tt or ff
 #   SWAP_SPEF     handoff, signoff or a SPEF file
 #   SWAP_SDC      handoff or signoff
+#   SWAP_ENDPOINTS  optional file for the hold slack of every endpoint
 
 source flow/settings.tcl
 suppress_message STA 1212
@@ -59,3 +60,31 @@ report_checks -path_delay max -group_path_count 1 -format full_clock_expanded \
     -fields {slew cap input_pins} -digits 2
 report_checks -path_delay min -group_path_count 1 -format full_clock_expanded \
     -fields {slew cap input_pins} -digits 2
+
+# Hold slack of every endpoint
+if {[info exists ::env(SWAP_ENDPOINTS)]} {
+    set endpoint_count [llength [sta::endpoints]]
+    set endpoints_file [open $::env(SWAP_ENDPOINTS) w]
+    puts $endpoints_file "# $corner spef=[file tail $spef_file] sdc=$sdc_choice endpoints $endpoint_count"
+    close $endpoints_file
+    report_checks -path_delay min -format end -group_path_count $endpoint_count -endpoint_path_count 1 \
+        -digits 3 >> $::env(SWAP_ENDPOINTS)
+    set endpoints_file [open $::env(SWAP_ENDPOINTS) a]
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    set port_names {}
+    foreach port [get_ports *] {
+        if {[get_full_name $port] ni $clock_ports} {
+            lappend port_names [get_full_name $port]
+        }
+    }
+    foreach name [lsort -dictionary $port_names] {
+        puts $endpoints_file "port $name [get_property [get_ports $name] slack_min]"
+    }
+    close $endpoints_file
+    puts "handoff_swap: hold of $endpoint_count endpoints written to $::env(SWAP_ENDPOINTS)"
+}
