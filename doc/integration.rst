@@ -13,14 +13,17 @@ a unit once the bytes that the unit expects have arrived. The block is flat, 194
 ASAP7, with twelve 64x64 register-file macros. Traffic runs on the core clock at 1.1 GHz, and
 configuration and status are reached over AHB-Lite on the fabric clock at 400 MHz.
 
-These notes describe the area-recovery derivative, whose RTL and outline were frozen at commit
-ce857ce. It has 20 barrier slots for each unit in place of the 24 of release 1.1, and its outline of
-443 rows is 849.1 um2 smaller than release 1.1's 198.288 x 123.930 um (Iller-MCB Block
+These notes describe release 2.0, the area-recovery derivative, whose RTL and outline were frozen
+at commit ce857ce. It has 20 barrier slots for each unit in place of the 24 of release 1.1, and its
+outline of 443 rows is 849.1 um2 smaller than release 1.1's 198.288 x 123.930 um (Iller-MCB Block
 Specification, section 6.1). It was signed off in run R11, which rebuilt both revisions from a clean
-checkout of commit 05184c4 with that RTL and outline and ended SIGNOFF PASS on both levels. Its
-figures come from that run or from the routed layouts of commit ce857ce, which the run reproduced.
-Figures of release 1.1 are given for comparison, or where an analysis was not repeated on the
-derivative, and are marked with their runs.
+checkout of commit 05184c4 with that RTL and outline and ended SIGNOFF PASS on both levels. The
+release run R13 rebuilt both revisions from the release commit
+c80b7ab2e6a1d5cce569712410d5d8fbea933682 and ended SIGNOFF PASS on both levels, also under the
+release bars. Its layouts and hand-off views are those of run R11 byte for byte, so the figures of
+run R11 below are also those of the release. Figures of release 1.1 are given for comparison, or
+where an analysis was not repeated on the derivative, and are marked with their runs. Section 11
+lists what the chip must change from release 1.1.
 
 The base and final revisions share one outline and one pin map, and the final takes the place of
 the base with no change at the chip level (section 9). The views that the chip receives are listed
@@ -524,10 +527,10 @@ TT        1.3 ps, ``scan_in[11]``      3.1 ps, ``cu_6_credit``
 FF        1.4 ps, ``scan_in[11]``      2.7 ps, ``cu_6_credit``
 ========  ===========================  ===========================
 
-A chip that times the block with its Liberty view must add at least 4.8 ps to the hold
-requirement of the core-clock ports of the final, and 2.1 ps of the base, or time those ports with
-the netlist and SPEF. Some AHB-Lite inputs reach the slave's registers through several gates, and
-the view gives their checks less slack than the netlist, which is on the safe side.
+These differences lie between the Liberty view and the netlist. Against sign-off the views give away
+more, and the chip must keep the margin of section 11.8, 7 ps at FF at every port. Some AHB-Lite
+inputs reach the slave's registers through several gates, and the view gives their checks less slack
+than the netlist, which is on the safe side.
 
 ``scan_en``, which is held at 0 in mode ``func``, has no arcs, nor has ``htrans[0]``, because the
 block tells transfer types apart by ``htrans[1]`` alone. In the base revision ``pm_event[11:0]`` are
@@ -757,10 +760,10 @@ Final, hold FF     6.2         4.9         +1.3
 The views stay pessimistic for setup at SS. At FF the worst hold path is the same in both timings of
 each revision, from ``cu_7_arm_bytes[12]`` to ``gen_unit[7].u_barrier.arm_bytes_q[12]`` in the base
 and from ``gen_port[2].u_ingress.read_pointer[0]`` to the low payload macro of port 2 in the final.
-On the final's path the views give 1.3 ps more hold slack than sign-off. A chip that times the
-derivative's final with ``mcb.v`` and ``mcb.spef`` must therefore keep at least 1.3 ps of hold
-margin at FF. No other path was compared, so a chip that needs the signed-off hold figures must time
-the block with the sign-off extraction of the same layout.
+On the final's path the views give 1.3 ps more hold slack than sign-off. Section 11.8 compares
+every endpoint and port, and the views read up to 6.7 ps more hold slack than sign-off at a port,
+so the chip must keep 7 ps of hold margin at FF. A chip that needs the signed-off hold figures must
+time the block with the sign-off extraction of the same layout.
 
 9 Final Revision in Place of the Base
 =====================================
@@ -898,3 +901,243 @@ change. It refuses a change that needs a cell with no free spare of its function
 30 um. A fix is made by the block's owner on the block's database, and the chip receives new views
 of the block with the same LEF footprint and pins.
 
+
+11 Changes from Release 1.1
+===========================
+
+Release 2.0 is the area-recovery derivative of both revisions, commit
+c80b7ab2e6a1d5cce569712410d5d8fbea933682 (tag ``v2.0``). It does not take the place of release 1.1,
+commit d828bd71e1a74d1154f3bc986548284da8452887 (tag ``v1.1``), without changes at the chip level,
+because the outline, the pin positions, the feed points and a register's reset value differ. The
+pin names, directions, edges, layers and order, the clocks, the port budgets, the resets, the scan
+chains' ports and the register map are those of release 1.1. Each change is listed below with its
+value in both releases. The figures of release 2.0 come from its release run R13 and those of
+release 1.1 from run R9, both on the routed layouts of a clean checkout of the release commit.
+
+11.1 Outline, Keep-Out and Macros
+---------------------------------
+
+The outline keeps its aspect ratio of 1.6:1 and shrinks by eight rows. The keep-out stays 25 x 25
+um at the north-east corner and moves with it.
+
+============================  ==================================  ==================================
+Item                          Release 1.1                         Release 2.0
+============================  ==================================  ==================================
+Die                           198.288 x 123.930 um, 24,573.8 um2  194.832 x 121.770 um, 23,724.7 um2
+Core, from (1.080, 1.080) um  196.128 x 121.770 um, 451 rows      192.672 x 119.610 um, 443 rows
+Keep-out, west side           x = 173.288 um                      x = 169.832 um
+Keep-out, south side          y = 98.930 um                       y = 96.770 um
+Barrier slots for each unit   24                                  20
+============================  ==================================  ==================================
+
+The twelve register files keep their row at y = 11.904 um and their orientations, and the macros of
+ports 1 to 3 move west with the narrower core. The table gives the lower-left corner's x of each
+macro in um, from the components of the routed DEF. Both revisions place them alike.
+
+==========  ==============  ===========  ===========  ===========
+Port        Macro           Orientation  Release 1.1  Release 2.0
+==========  ==============  ===========  ===========  ===========
+0           Low payload     FN           9.072        9.072
+0           High payload    N            27.432       27.432
+0           Header          FN           36.774       36.774
+1           Low payload     FN           57.078       55.944
+1           High payload    N            75.438       74.304
+1           Header          FN           84.834       83.646
+2           Header          N            105.138      102.816
+2           High payload    FN           114.480      112.158
+2           Low payload     N            132.840      130.518
+3           Header          N            153.144      149.688
+3           High payload    FN           162.486      159.030
+3           Low payload     N            180.846      177.390
+==========  ==============  ===========  ===========  ===========
+
+11.2 Pins
+---------
+
+Every one of the 2,615 signal pins keeps its name, direction, edge, layer and place in the order of
+its edge, and 2,597 of them move. Pins move along their edge by up to 3.456 um on the south and
+north edges and up to 2.176 um on the west and east edges, the north edge lies 2.160 um lower and
+the east edge 3.456 um further west. ``scripts/pin_list.py`` lists the signal pins of the LEF view
+edge by edge, in the order of section 5.1, with the direction, layer and centre of each. With
+``--names`` it lists edge, place and name only, and with ``--summary`` the extent of each edge. The
+extents below come from ``--summary`` on the ``mcb.lef`` of each release.
+
+=====  =====  ======  ===============================  ===============================
+Edge   Pins   Layers  Release 1.1                      Release 2.0
+=====  =====  ======  ===============================  ===============================
+South  776    M5, M7  x = 1.116 to 197.136 um          x = 1.116 to 193.680 um
+West   852    M4, M6  y = 122.796 to 1.164 um          y = 120.636 to 1.164 um
+East   852    M4, M6  y = 97.884 to 1.116 um           y = 95.724 to 1.116 um
+North  135    M5, M7  x = 1.692 to 171.660 um          x = 1.692 to 168.204 um
+=====  =====  ======  ===============================  ===============================
+
+The clock pins move west with the north edge, ``hclk`` from x = 105.708 to 103.596 um and
+``core_clk`` from x = 106.960 to 104.848 um. The SHA-256 digests of the script's output are given
+below. The base and the final give the same lists in each release, and the order of the pins is the
+same in both releases.
+
+==========================  ==================================================================
+Output                      SHA-256
+==========================  ==================================================================
+Full list, release 1.1      4138f0a22fbac1b26f1c0ccdde6e2134d5add627bf90752cbd0e3c470019a70d
+Full list, release 2.0      824a317fba334339462354ede56e407fb13fcd8bacd2178814d95d9fb2da1dce
+``--names``, both releases  1d602115d0fd816fe8cce6a4e72b384cd3086c288c9eb08fe5b20c8998e67f31
+==========================  ==================================================================
+
+11.3 Bumps and Feed Points
+--------------------------
+
+The bump array keeps its pitch and pad, and the block sits 2.5 um further east on it (section 7.2),
+so each rail keeps four columns of pads inside the narrower outline. The chip must place each
+instance with its origin 10.0 um west and 8.5 um south of a VDD bump.
+
+==============================  ========================  ========================
+Item                            Release 1.1               Release 2.0
+==============================  ========================  ========================
+First VDD bump                  x = 12.5 um, y = 8.5 um   x = 10.0 um, y = 8.5 um
+First VSS bump                  x = 37.5 um, y = 33.5 um  x = 35.0 um, y = 33.5 um
+Pads inside the outline         12 VDD, 8 VSS             12 VDD, 8 VSS
+Feed points on the M9 straps    81 VDD, 54 VSS            81 VDD, 54 VSS
+==============================  ========================  ========================
+
+The feed points lie on the straps under each pad, so they follow the straps rather than the
+offset. 63 of the 81 VDD points and 48 of the 54 VSS points are where they were, and the others
+moved to the straps under the pads' new columns. Each configuration in ``signoff/`` lists them.
+
+11.4 Spare Cells
+----------------
+
+Each group holds the same 15 cells in both releases (section 10.2). The groups are placed anew for
+the derivative, from the clusters of registers and logic of its own placement, and their centres
+are listed in ``doc/spares_base.csv`` and ``doc/spares_final.csv``. Release 1.1's centres are
+written by its own spares stage and are not kept in the repository.
+
+=============================  ===========  ===========  ===========  ===========
+Region                         Base, 1.1    Base, 2.0    Final, 1.1   Final, 2.0
+=============================  ===========  ===========  ===========  ===========
+Ingress                        17           17           17           16
+Arbiter and crossbar           1            1            1            2
+Egress, west                   4            3            3            3
+Egress, east                   3            3            4            4
+Barrier slots                  25           22           26           21
+Port monitors                  --           --           4            5
+Registers, AHB-Lite, FIFOs     4            4            6            6
+All groups                     54           50           61           57
+Spare cells                    810          750          915          855
+Reach, worst register          24.9 um      24.0 um      23.1 um      22.0 um
+=============================  ===========  ===========  ===========  ===========
+
+11.5 Registers
+--------------
+
+Two reset values change with the slot count. Software written for release 1.1 must read the slot
+count from PARAMS and not assume 24.
+
+==========  ======================  ==============  ==============  ==============
+Offset      Register                Release 1.1     Release 2.0     Legal writes
+==========  ======================  ==============  ==============  ==============
+0x004       PARAMS, read-only       0x0000_8418     0x0000_8414     --
+0x00C       SLOT_COUNT, reset       0x0000_0018     0x0000_0014     1 to PARAMS[5:0]
+==========  ======================  ==============  ==============  ==============
+
+PARAMS[5:0] gives the number of barrier slots of each unit, 20 in release 2.0. A write of
+SLOT_COUNT outside 1 to that number is answered with ERROR and is not applied, so a write of 24 from
+software made for release 1.1 leaves the count at its previous value. An arm of a slot at or above
+the count raises SLOT_RANGE and changes no slot (Iller-MCB Interface Specification, section 9).
+Software must therefore read PARAMS, set SLOT_COUNT within its range and arm only slots below it.
+A unit that waits for the completion of a slot it could not arm would otherwise wait forever. The
+case is row R27 of the Iller-MCB Design Review.
+
+11.6 Clock Latency
+------------------
+
+The chip balances its clock to the block's insertion delay, which the Liberty views give at each
+corner. The mean arrival at the registers changes as below, in ps, from the clock report of each
+routed layout.
+
+============  ======  ===========  ===========  ===========  ===========
+Clock         Corner  Base, 1.1    Base, 2.0    Final, 1.1   Final, 2.0
+============  ======  ===========  ===========  ===========  ===========
+``core_clk``  SS      280.3        245.7        256.6        303.2
+``core_clk``  FF      157.3        137.0        142.5        169.2
+``hclk``      SS      79.5         79.4         96.7         91.7
+``hclk``      FF      43.7         44.7         54.3         51.0
+============  ======  ===========  ===========  ===========  ===========
+
+In release 2.0 the final's core tree is 57.5 ps longer at SS than the base's. In release 1.1 it was
+23.7 ps shorter. A chip balanced for either revision of release 1.1 must therefore be balanced
+again.
+
+11.7 Boundary Timing
+--------------------
+
+The worst slack of each port group in the Liberty views is listed below in ps, setup from the SS
+view and hold from the FF view, each against the block's own port budgets and read from the load
+step's model reports (``reports/liberty_<corner>.rpt``) by ``scripts/boundary_slack.py``. Every
+figure is positive in both releases. The final's L2 inputs lose 38.3 ps of setup and its unit inputs
+29.9 ps. On the final's worst L2 input, ``l2_3_data[37]``, the hand-off netlist at SS gives 117.0 ps
+against 179.5 ps in release 1.1. Its reference arrival and the clock of its pin register both come
+about 46 ps later and cancel, and its data path holds two hold buffers more, 67.0 ps, which the
+flow's hold repair inserted. The loss at the unit inputs was not traced.
+
+======================  ======  =====  ==========  ==========  ==========  ==========
+Port group              Dir.    Check  Base, 1.1   Base, 2.0   Final, 1.1  Final, 2.0
+======================  ======  =====  ==========  ==========  ==========  ==========
+L2 ports                input   setup  145.9       168.8       157.3       119.0
+L2 ports                input   hold   5.9         13.7        14.5        16.4
+L2 ports                output  setup  247.2       252.7       237.4       204.7
+L2 ports                output  hold   42.0        46.3        49.7        50.3
+Compute-unit ports      input   setup  312.1       315.6       309.3       279.4
+Compute-unit ports      input   hold   5.4         4.3         10.3        18.8
+Compute-unit ports      output  setup  299.1       315.7       326.6       317.7
+Compute-unit ports      output  hold   41.4        41.9        40.5        41.1
+Resets                  input   setup  96.3        93.9        85.8        91.5
+Resets                  input   hold   17.4        22.7        22.5        17.8
+AHB-Lite                input   setup  1071.7      1078.7      985.9       983.8
+AHB-Lite                input   hold   6.5         5.2         8.6         9.1
+AHB-Lite                output  setup  1184.5      1190.1      1171.1      1178.3
+AHB-Lite                output  hold   46.5        45.2        46.3        49.9
+Power-manager events    output  setup  --          --          254.9       267.4
+Power-manager events    output  hold   --          --          59.5        50.0
+Scan                    input   setup  355.2       365.3       361.6       351.7
+Scan                    input   hold   4.6         8.3         8.3         7.9
+Scan                    output  setup  306.9       327.5       288.2       345.1
+Scan                    output  hold   46.4        46.0        46.3        47.3
+======================  ======  =====  ==========  ==========  ==========  ==========
+
+The base ties its event pins to 0, so they have no arcs.
+
+11.8 Hold Margin of the Views
+-----------------------------
+
+The chip times the block's ports with its hand-off views, which read hold slack at FF a few ps
+above the sign-off timing of the same layout (section 8.4). The views were compared with sign-off
+at every endpoint and at every port of each revision. ``scripts/handoff_swap.tcl`` times the
+hand-off netlist at FF once with ``mcb.spef`` and the hand-off SDC and once with sign-off's
+extraction and constraints, and writes the hold slack of every endpoint and of every port (the
+worst path through it) with ``SWAP_ENDPOINTS``. ``scripts/hold_compare.py`` compares the two, and
+with the load step's ``reports/liberty_ff.rpt`` also compares the Liberty view's port slack with
+sign-off. The table gives the largest amount, in ps, by which a view reads more hold slack than
+sign-off, over all ports and over the ports whose sign-off hold slack is below 20 ps.
+
+=======================================  ===========  ===========  ===========  ===========
+Views against sign-off at FF             Base, 1.1    Base, 2.0    Final, 1.1   Final, 2.0
+=======================================  ===========  ===========  ===========  ===========
+Netlist and SPEF, every port             5.8          5.7          6.0          5.6
+Netlist and SPEF, ports below 20 ps      4.5          3.1          3.9          4.0
+Liberty view, every port                 7.1          6.2          7.2          6.7
+Liberty view, ports below 20 ps          2.8          2.5          3.0          4.1
+Netlist and SPEF, every endpoint         6.6          8.2          6.6          8.4
+Worst path, views less sign-off          +2.2         -0.9         +0.3         +1.3
+=======================================  ===========  ===========  ===========  ===========
+
+The views read more hold slack than sign-off at 92 to 97% of the endpoints of each revision.
+``mcb.spef`` holds about 9% more wire capacitance than sign-off's extraction (section 8.4), which
+lengthens the data paths, and that is the likely cause, but it was not traced path by path. The last
+row compares only the worst hold path of each timing, as the notes did before this release, and it
+understates the margin. A chip that times the block with either view must keep at least 7 ps of hold
+margin at FF at every port of release 2.0, which covers the largest difference of either revision
+(6.7 ps, the final's Liberty view). The same margin covers release 1.1 only up to 7.0 ps, and its
+largest difference was 7.2 ps. Inside the block the netlist and SPEF read up to 8.4 ps above
+sign-off, so a chip that times the block flat with them must not take the block's internal hold
+slack from that timing.
