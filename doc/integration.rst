@@ -18,7 +18,7 @@ at commit ce857ce. It has 20 barrier slots for each unit in place of the 24 of r
 outline of 443 rows is 849.1 um2 smaller than release 1.1's 198.288 x 123.930 um (Iller-MCB Block
 Specification, section 6.1). It was signed off in run R11, which rebuilt both revisions from a clean
 checkout of commit 05184c4 with that RTL and outline and ended SIGNOFF PASS on both levels. The
-release run R13 rebuilt both revisions from the release commit
+release run R14 rebuilt both revisions from the release commit
 c80b7ab2e6a1d5cce569712410d5d8fbea933682 and ended SIGNOFF PASS on both levels, also under the
 release bars. Its layouts and hand-off views are those of run R11 byte for byte, so the figures of
 run R11 below are also those of the release. Figures of release 1.1 are given for comparison, or
@@ -911,7 +911,7 @@ commit d828bd71e1a74d1154f3bc986548284da8452887 (tag ``v1.1``), without changes 
 because the outline, the pin positions, the feed points and a register's reset value differ. The
 pin names, directions, edges, layers and order, the clocks, the port budgets, the resets, the scan
 chains' ports and the register map are those of release 1.1. Each change is listed below with its
-value in both releases. The figures of release 2.0 come from its release run R13 and those of
+value in both releases. The figures of release 2.0 come from its release run R14 and those of
 release 1.1 from run R9, both on the routed layouts of a clean checkout of the release commit.
 
 11.1 Outline, Keep-Out and Macros
