@@ -187,10 +187,10 @@ package mcb_model_pkg;
       // and completes the slot, with UNDERFLOW.
       if (flit_valid) begin
         count = -1;
-        if (flit_slot >= slot_count) begin
-          events[SLOT_RANGE]++;
-        end else if (was_armed[flit_slot]) begin
+        if (was_armed[flit_slot]) begin
           count = remaining[flit_slot];
+        end else if (flit_slot >= slot_count) begin
+          events[SLOT_RANGE]++;
         end else if (arm_valid && arm_slot == flit_slot && arm_bytes != 0) begin
           arm_taken = 1;
           merges++;

@@ -125,7 +125,9 @@ module mcb_barrier #(
   assign {borrow, difference} = {1'b0, minuend} - {16'b0, flit_bytes_q};
   assign zero                 = borrow | ~|difference;
 
-  assign flit_counts = flit_valid_q & flit_in_range & (flit_armed | merge);
+  // An armed slot counts down whatever SLOT_COUNT holds now, so a count
+  // lowered below it after the arm cannot strand the slot.
+  assign flit_counts = flit_valid_q & (flit_armed | (flit_in_range & merge));
   assign completion  = flit_counts & zero;
 
   assign arm_write = arm_valid_q & arm_in_range & arm_nonzero & !arm_armed & !merge;
@@ -178,7 +180,7 @@ module mcb_barrier #(
       err_arm_zero   <= 1'b0;
       err_arm_busy   <= 1'b0;
     end else begin
-      err_flit_range <= flit_valid_q & !flit_in_range;
+      err_flit_range <= flit_valid_q & !flit_in_range & !flit_armed;
       err_not_armed  <= flit_valid_q & flit_in_range & !flit_armed & !merge;
       err_underflow  <= flit_counts & borrow;
       err_arm_range  <= arm_valid_q & !arm_in_range;
