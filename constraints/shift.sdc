@@ -16,8 +16,24 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Scan enable is held high while the chains shift
-set_case_analysis 1 [get_ports scan_en]
+# Scan-enable pins of the scan flops, less the spares' tied ones
+set scan_enable_pins {}
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"] {
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {$driver eq "" || ![string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+    lappend scan_enable_pins $pin
+  }
+}
+if {[llength $scan_enable_pins] == 0} {
+  error "shift.sdc: the netlist has no scan flop on scan_en"
+}
+
+# Scan enable is held high at each scan flop's SE pin, not at the port.
+# OpenSTA passes no rising edge through the kit's clock gate when its test
+# enable is held at 1, so a value on the port would leave every register
+# behind a gate unclocked. The gates' SE pins stay free, and a gate then
+# passes the clock with the same delay as with SE at 1.
+set_case_analysis 1 $scan_enable_pins
 
 # ------------------------------------------------------------------
 # Derates

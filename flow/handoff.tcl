@@ -143,60 +143,6 @@ proc clock_arrival {pin} {
     error "no rising clock arrives at [get_full_name $pin]"
 }
 
-# In mode shift the project's constraints hold scan_en at 1 at its port.
-# OpenSTA, the timer that reads the hand-off views here and that the chip
-# may use, drops the rising clock edge through the kit's clock gate when
-# either of its enables is held at 1 (tests/cases/icg_held_open.tcl shows
-# it on one gate and one flop), so every register behind a gate would be
-# left unclocked. The hand-off SDC therefore holds the value where the
-# shift paths need it, at the scan-enable pin of each scan flop, and
-# leaves the gates' test enable free: the timer then passes the clock
-# through each gate with the same delay as with the enable at 1. The
-# scan-enable tree is traced through buffers and inverters, every pin at
-# its end must be a scan flop's or a clock gate's SE pin at logic 1 under
-# the port's case value, and nothing else may be reached.
-proc move_scan_enable_case {} {
-    set through {BUF* HB* INV* CKINV* CKBUF*}
-    set flop_pins {}
-    set gate_count 0
-    set queue [list [get_nets scan_en]]
-    while {[llength $queue] > 0} {
-        set queue [lassign $queue net]
-        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-            set cell [get_cells -of_objects $pin]
-            set master [get_property $cell ref_name]
-            set passes 0
-            foreach pattern $through {
-                if {[string match $pattern $master]} {
-                    set passes 1
-                }
-            }
-            if {$passes} {
-                lappend queue [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-                continue
-            }
-            set name [get_full_name $pin]
-            if {[get_property $pin lib_pin_name] ne "SE" || ![regexp {^(SDF|ICG)} $master]} {
-                error "scan_en reaches $name ($master), which is neither a scan flop's nor a clock gate's SE pin"
-            }
-            if {[sta::pin_sim_logic_value $pin] ne "1"} {
-                error "$name is not at 1 under the shift constraints"
-            }
-            if {[string match ICG* $master]} {
-                incr gate_count
-            } else {
-                lappend flop_pins $pin
-            }
-        }
-    }
-    if {[llength $flop_pins] == 0} {
-        error "scan_en reaches no scan flop"
-    }
-    unset_case_analysis [get_ports scan_en]
-    set_case_analysis 1 $flop_pins
-    puts "handoff: scan_en held at 1 on [llength $flop_pins] scan-flop SE pins, $gate_count clock gates' SE left to the clock"
-}
-
 # The project's constraints take each port budget from a register near the
 # mean clock arrival (-reference_pin). The hand-off SDC stands alone, so
 # each such delay is written as a number from the clock edge at the port:
@@ -208,9 +154,6 @@ if {$view eq "sdc"} {
     read_spef $handoff_dir/mcb.spef
     set ::clock_tree_built 1
     read_sdc constraints/$mode.sdc
-    if {$mode eq "shift"} {
-        move_scan_enable_case
-    }
 
     # Port slack with the reference pins, for the load step to compare
     set slack_file $handoff_dir/logs/ports_${mode}_$corner.txt

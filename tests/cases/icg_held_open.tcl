@@ -5,13 +5,13 @@
 # One kit clock gate (ICGx1) drives one flop. The script prints the rising
 # and falling clock arrival at the flop with the gate's enables free, held
 # at 0 and held at 1. OpenSTA in OpenROAD loses the rising arrival whenever
-# ENA or SE is held at 1, although the gate is then open. The hand-off
-# shift SDC therefore holds scan_en at the scan flops' SE pins and not at
-# the port (flow/handoff.tcl, move_scan_enable_case).
+# ENA or SE is held at 1, although the gate is then open. The shift
+# constraints therefore hold scan_en at the scan flops' SE pins and not at
+# the port (constraints/shift.sdc).
 #
 # Run: openroad -no_splash -exit tests/cases/icg_held_open.tcl
-# It exits 1 if the timer no longer drops the edge, so that the hand-off
-# SDC can go back to the port's case value.
+# It exits 1 if the timer no longer drops the edge, so that the shift
+# constraints can go back to the port's case value.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
