@@ -33,7 +33,8 @@ command, the project's own checks and the protocol models (``make model``).
    * - R2
      - Head-queue reads issued from the entries held alone. A port with 10 flits behind a head that
        waits for a unit without credit issues reads in four consecutive cycles, and the fourth lands
-       in a full three-entry queue. The flit is lost, and its buffer entry and L2 credit never return.
+       in a full three-entry queue. The flit is lost, and its buffer entry and L2 credit never
+       return.
      - high
      - A read is issued only while the entries held plus the reads in flight number fewer than
        three.
@@ -41,9 +42,9 @@ command, the project's own checks and the protocol models (``make model``).
        planted)
    * - R3
      - First transfer after a reset lost in a reset synchronizer. ``hresetn`` released at an
-       ``hclk`` edge reaches the slave two edges later, so the first NONSEQ is dropped and ended with
-       OKAY. A unit credit or arm in the first core cycle after ``core_rst_n`` rises is dropped the
-       same way, and two lost credits cut a unit to 6/7 of its rate.
+       ``hclk`` edge reaches the slave two edges later, so the first NONSEQ is dropped and ended
+       with OKAY. A unit credit or arm in the first core cycle after ``core_rst_n`` rises is dropped
+       the same way, and two lost credits cut a unit to 6/7 of its rate.
      - high
      - Both reset pins are synchronous to their clocks and drive synchronous resets directly, and
        every port takes a transfer in the first cycle after reset. Both credit links are
@@ -59,10 +60,10 @@ command, the project's own checks and the protocol models (``make model``).
      - Every clock-gate enable includes its domain's reset.
      - test=resets, tests/xprop_tb.sv (four-state run after reset), sign-off gatesim
    * - R5
-     - Short resets leave the two halves of a clock-crossing FIFO out of step. A one-cycle core reset
-       falls between ``hclk`` edges 64% of the time, so only the core halves are reset. The request
-       FIFO then replays five stale writes into the cleared register file, and the response FIFO
-       returns stale data with OKAY. A one-cycle fabric reset replays up to eight stale writes.
+     - Short resets leave the two halves of a clock-crossing FIFO out of step. A one-cycle core
+       reset falls between ``hclk`` edges 64% of the time, so only the core halves are reset. The
+       request FIFO then replays five stale writes into the cleared register file, and the response
+       FIFO returns stale data with OKAY. A one-cycle fabric reset replays up to eight stale writes.
      - high
      - Each FIFO half passes its reset to the other by request and acknowledge, and neither half
        leaves reset until both have been reset. The slave answers ERROR until the handshake ends.
@@ -72,8 +73,8 @@ command, the project's own checks and the protocol models (``make model``).
        found R21).
    * - R6
      - Static IR drop judged at the typical corner although the targets hold at SS. 3% of 0.63 V is
-       18.9 mV against 21 mV at 0.7 V, each macro draws 11% more current, and leakage at SS and 100 C
-       is 7 to 10 times higher. A grid that passes at TT with under 20% margin fails at SS.
+       18.9 mV against 21 mV at 0.7 V, each macro draws 11% more current, and leakage at SS and
+       100 C is 7 to 10 times higher. A grid that passes at TT with under 20% margin fails at SS.
      - high
      - IR drop and power are judged at SS, and the locked limits set the power corner to SS.
      - Sign-off ir at SS, fed at the bump pads of the chip grid. Run R1 failed it with 6.45% on VDD
@@ -84,8 +85,8 @@ command, the project's own checks and the protocol models (``make model``).
        checkouts.
    * - R7
      - Latency counted from the capture edge. A flit driven on the L2 pins in cycle t reached the
-       unit pins in cycle t+7 in the first pipeline, so one spare cycle remained, and the reserve and
-       margin stages together came to 9.
+       unit pins in cycle t+7 in the first pipeline, so one spare cycle remained, and the reserve
+       and margin stages together came to 9.
      - medium
      - Latency counts from the cycle in which the flit is driven to the cycle in which it is
        visible. The crossbar writes the unit pin register directly, which gives 6 cycles with one
@@ -101,8 +102,8 @@ command, the project's own checks and the protocol models (``make model``).
      - test=workload at depth 8, test=credits at depths 1 to 15, sign-off goals (8 and 4 flits per
        cycle in run R1)
    * - R9
-     - An arm and a count-down of one slot at one edge lose one of the two writes, and the unit never
-       gets its completion. An arm of zero bytes never completes.
+     - An arm and a count-down of one slot at one edge lose one of the two writes, and the unit
+       never gets its completion. An arm of zero bytes never completes.
      - medium
      - The two are merged, so the slot is armed with the arm's bytes less the flit's. An arm of zero
        bytes is an error and completes nothing. The merge is by the cycle at the unit pins (R17).
@@ -117,8 +118,8 @@ command, the project's own checks and the protocol models (``make model``).
      - test=errors, test=credits
    * - R11
      - Macro clock pins (25 fF each) added to the register tree after it is built. One such pin on a
-       leaf net of about 10 fF gives about 80 ps of slew at TT against the 60 ps limit, and moves the
-       clocks of the flops next to the macros against the macros' 55 ps hold requirement.
+       leaf net of about 10 fF gives about 80 ps of slew at TT against the 60 ps limit, and moves
+       the clocks of the flops next to the macros against the macros' 55 ps hold requirement.
      - medium
      - The two clock pins of each macro get a clock buffer of their own in the macro's channel, a
        sink of the tree from the start.
@@ -190,10 +191,9 @@ below after the review. Each changed the specification and not the hardware.
 ===========================
 
 The cases below were worked through after the first sign-off runs, in the barrier, the
-clock-crossing FIFOs, the monitors of the final revision, the hand-off views, the spare cells and
-the area-recovery derivative.
-R21 was found by the handshake model of the Iller-MCB Block Specification, section 10.3. Each is reviewed in the same way as the findings
-above.
+clock-crossing FIFOs, the monitors of the final revision, the shift constraints, the hand-off views,
+the spare cells and the area-recovery derivative. R21 was found by the handshake model of the
+Iller-MCB Block Specification, section 10.3. Each is reviewed in the same way as the findings above.
 
 .. list-table::
    :header-rows: 1
@@ -207,10 +207,10 @@ above.
    * - R17
      - An arm and a flit of one slot in the same cycle are to be merged, and a unit sees that cycle
        at its pins. The arm is applied one edge after its pin register takes it, while the flit was
-       counted at the edge that ends its visible cycle, so the RTL merged an arm with the flit of the
-       next cycle. A unit that arms a slot for 64 bytes in the cycle of the first of four 16-byte
-       flits gets NOT_ARMED for that flit, and the slot is left waiting for 16 bytes that never
-       come.
+       counted at the edge that ends its visible cycle, so the RTL merged an arm with the flit of
+       the next cycle. A unit that arms a slot for 64 bytes in the cycle of the first of four
+       16-byte flits gets NOT_ARMED for that flit, and the slot is left waiting for 16 bytes that
+       never come.
      - medium
      - The flit is registered once more in the barrier, beside the arm pin register, so the two are
        applied at one edge and merged by the cycle at the pins. The completion is visible 3 cycles
@@ -231,8 +231,8 @@ above.
        each synchronizer bit by a random extra cycle and lets pointers and requests cross in other
        orders.
      - ``make check-cdc`` (test=resets, test=ahb and test=random with eight seeds, 24 of 24 runs
-       pass on each revision after the change of R21), ``make check-cdc-case`` (the copy that clears at once
-       failed 7 of the 24 runs, and also fails test=resets with plain synchronizers),
+       pass on each revision after the change of R21), ``make check-cdc-case`` (the copy that clears
+       at once failed 7 of the 24 runs, and also fails test=resets with plain synchronizers),
        ``make model`` (handshake model, which catches the same copy)
    * - R19
      - A flit with more bytes than its slot's remaining count raises UNDERFLOW and is not applied.
@@ -277,19 +277,21 @@ above.
        one), ``make check-handshake`` (the model's traces replayed edge by edge on one FIFO) and
        ``make check-handshake-case`` (the FIFO before the change fails four of the eleven traces).
    * - R22
-     - The hand-off shift SDC held ``scan_en`` at 1 at its port, as the project's constraints do.
-       OpenSTA drops the rising clock edge through the kit's clock gate when either enable is held
-       at 1, so a chip that reads that SDC with the netlist and SPEF times the 8,702 registers
-       behind the 33 gates of the base (10,202 of the final) as unclocked, and the shift reports of
-       release 1.0 covered the rest only.
+     - The shift constraints held ``scan_en`` at 1 at its port. OpenSTA drops the rising clock edge
+       through the kit's clock gate when either enable is held at 1, so the 8,702 registers behind
+       the 33 gates of the base of release 1.0 (10,202 of the final) had no clock. Sign-off's setup
+       and hold checks of mode shift judged only the other registers and could not fail for a chain
+       segment between gated flops, and a chip that read the hand-off shift SDC with the netlist
+       and SPEF saw the same registers unclocked.
      - medium
-     - The hand-off shift SDC holds the value at the SE pin of every scan flop that ``scan_en``
-       reaches, and leaves the gates' test enable free. The load step fails on any register without
-       a rising clock arrival. The project's own shift constraints are unchanged, and sign-off
-       times shift as before.
-     - ``tests/cases/icg_held_open.tcl`` (one gate, one flop), the load step of ``make handoff``
-       (runs R8 and R9: every register clocked in every report, R9's spare flip-flops included) and ``make handoff-case`` (the SDC with the
-       port's case value is rejected on both levels)
+     - The shift constraints hold the value at the SE pin of every scan flop, the spare flip-flops'
+       tied pins excluded, and leave the gates' test enable free, so sign-off's setup and hold
+       checks of mode shift time every register at SS and FF. The hand-off shift SDC is these
+       constraints with the port delays resolved, and the load step fails on any register without
+       a rising clock arrival.
+     - ``tests/cases/icg_held_open.tcl`` (one gate, one flop), sign-off slack in mode shift at SS
+       and FF, the load step of ``make handoff`` and ``make handoff-case`` (the SDC with the port's
+       case value is rejected on both levels)
    * - R23
      - The block had no spare cell. A fault found after the base layers are fixed, such as a decode
        term or an enable gate that the RTL got wrong, needs a new cell, so every mask would be
@@ -344,8 +346,20 @@ above.
        would wait for a completion that never comes.
      - low
      - No change to the RTL. A write of SLOT_COUNT above ``BARRIER_SLOTS`` is answered with ERROR
-       and not applied (Iller-MCB Interface, section 9.2), so the count stays 20 and the arm of
-       slot 22 raises SLOT_RANGE. Software reads the slot count from PARAMS, which the
+       and not applied (Iller-MCB Interface Specification, section 9.2), so the count stays 20 and
+       the arm of slot 22 raises SLOT_RANGE. Software reads the slot count from PARAMS, which the
        specification now states in section 11.
      - test=ahb (writes of 0 and of ``BARRIER_SLOTS`` + 1 answered with ERROR), test=errors (arms
        of slots 1 to 31 with SLOT_COUNT at 1, each raising SLOT_RANGE)
+   * - R28
+     - An armed barrier slot at or above a lowered SLOT_COUNT. Unit 2 arms its top slot with 64
+       bytes, and two 16-byte flits arrive. SLOT_COUNT is written one lower, which is allowed at any
+       time, and two more flits arrive and raise SLOT_RANGE, because a flit counted only when its
+       slot was below SLOT_COUNT. SLOT_COUNT is restored, the slot still waits for 32 bytes, and the
+       completion never comes, so the unit hangs.
+     - high
+     - An armed slot counts down whatever SLOT_COUNT holds, and a flit raises SLOT_RANGE only when
+       its slot is at or above SLOT_COUNT and not armed. Arms keep their check, so such a slot takes
+       no new arm until SLOT_COUNT is raised above it.
+     - test=barrier (the directed case after the cases at a reduced slot count, in which the slot
+       must complete exactly once)

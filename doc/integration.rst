@@ -131,7 +131,9 @@ clocks. Until it ends, every AHB-Lite access is answered with ERROR. After a cor
 one cycle the ERROR window closes 3 to 6 ``hclk`` edges after the release, and up to three edges
 later when a synchronizer resolves a cycle late. Software therefore reads the ID register after a
 reset and repeats the read until it returns OKAY. Traffic does not wait for the handshake, and the
-L2 links and compute units run after a core reset even while ``hclk`` is stopped.
+L2 links and compute units run after a core reset even while ``hclk`` is stopped. ``hclk`` may stop
+after any edge, also while an access waits for its response, which then ends after ``hclk`` runs
+again.
 
 The registers of the reset handshake have no reset of their own. At power-up the two resets must
 therefore overlap as in the sequence below, which brings the handshake to a settled state.
@@ -149,6 +151,8 @@ Step  Action
 5     Traffic starts, with 64 credits at each L2 sender. A unit left at the reset depth
       of 8 may take flits from the first core cycle after ``core_rst_n`` rises
 ====  ================================================================================
+
+After scan shift, both resets are applied as at power-up (steps 1 to 3) before functional use.
 
 4 Credit Initialization
 =======================
@@ -559,25 +563,19 @@ the same way. The header of each file names the register and both arrivals. A fi
 right at its own corner only, with the clocks propagated as it sets them. The driving cells name no
 library, so that each corner takes them from its own libraries.
 
-Mode ``shift`` holds ``scan_en`` at 1. OpenSTA, the timer that reads these views in the load step,
-drops the rising clock edge through the kit's clock gate (``ICGx1``) when either of its enables is
-held at 1, although the gate is then open; ``tests/cases/icg_held_open.tcl`` shows it on one gate
-and one flop. With the value on the ``scan_en`` port, as the project's own shift constraints set it,
-the registers behind the 33 clock gates, 8,702 of the base's 10,950, would have no clock, and the
-shift reports of release 1.0 timed only the other 2,248. In run R11 a copy of the derivative's base
-shift SDC with the value moved to the port left 8,030 of its 10,378 registers without a clock, and
-the load step refused it. The hand-off shift SDC therefore holds the value at the SE pin of each
-scan flop that ``scan_en`` reaches through its buffer tree, one ``set_case_analysis`` line a pin,
-and leaves the gates' test enable free. In run R11 these are 10,266 pins in the derivative's base
-and 11,779 in its final (section 6), against 10,938 in the base of release 1.1. The gate's delay
-from clock to gated clock is the same with the enable free as with it at 1, and a gate's enable
-checks against ``scan_en`` are then timed as well. The load step fails on any register without a
-rising clock arrival, and every shift report times all registers of the revision. A timer that
-passes the clock through a gate held open may hold ``scan_en`` at its port instead. In run R11 every
-report, shift included, clocked all 10,378 registers of the derivative's base and 11,905 of its
-final, spare flip-flops included, as run R9 clocked all 11,058 and 12,585 on the layouts of release
-1.1. The spare flip-flops' scan enable is tied low, so the hand-off shift SDC names no pin of
-theirs.
+Mode ``shift`` holds ``scan_en`` at 1. The block's shift constraints, and with them the hand-off
+shift SDC, hold the value at the SE pin of each scan flop, one ``set_case_analysis`` line a pin for
+each register on a chain (section 6), and leave the SE pins of the clock gates free. OpenSTA, the
+timer of sign-off and of the load step, drops the rising clock edge through the kit's clock gate
+(``ICGx1``) when either of its enables is held at 1, although the gate is then open
+(``tests/cases/icg_held_open.tcl`` shows it on one gate and one flop). With the value on the
+``scan_en`` port, the registers behind the clock gates, most of the registers of the block, would
+have no clock. A gate's delay from clock to gated clock is the same with its test enable free as
+with it at 1, and the gates' enable checks against ``scan_en`` are timed as well. Sign-off and every
+shift report of the load step therefore time all registers of the revision, spare flip-flops
+included. The spare flip-flops' scan enable is tied low, so the shift SDC names no pin of theirs.
+The load step fails on any register without a rising clock arrival. A timer that passes the clock
+through a gate held open may hold ``scan_en`` at its port instead.
 
 ``make handoff`` ends with a load step. Each view is read back into a fresh session of the timer,
 once for each mode and corner, and the step fails when a view does not load or when a name in an

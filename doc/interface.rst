@@ -47,6 +47,9 @@ Port            Width  Dir  Clock   Edge   Meaning
                                            after scan insertion
 ==============  =====  ===  ======  =====  ===================================================
 
+Either clock may run slower than rated, at any ratio. The wait states of section 8.3 and the ERROR
+windows of section 11.3 are given for the rated clocks.
+
 3.2 L2 Ingress
 --------------
 
@@ -171,10 +174,11 @@ with a parity error at the pins is delivered unchanged and is flagged again at t
 The link is sender-initialized. After a core reset the L2 sender holds 64 credits for each port, and
 the block returns none at reset. The block owes one credit for each flit from the edge after its
 last copy is granted, and one for each flit dropped with an empty mask. It returns owed credits as
-pulses on ``l2_<i>_credit``, one per cycle, in consecutive cycles. A credit that becomes owed at the
-end of cycle c is returned in cycle c+2 when no other credit is owed, and later otherwise. An
-uncontended flit driven in cycle 0 therefore returns its credit in cycle 7, and a flit with an empty
-mask in cycle 3. A sender that keeps to its credits has no flit dropped with NO_CREDIT.
+pulses on ``l2_<i>_credit``, one per cycle, in consecutive cycles. Owed credits are returned in the
+order in which they became owed. A credit owed at the end of cycle c is returned in cycle c+2, or in
+the cycle after the pulse of the credit owed before it, whichever is later. An uncontended flit
+driven in cycle 0 therefore returns its credit in cycle 7, and a flit with an empty mask in cycle 3.
+A sender that keeps to its credits has no flit dropped with NO_CREDIT.
 
 6 Delivery
 ==========
@@ -198,7 +202,7 @@ it.
 The order of flits is kept for each ingress port across all units. All copies of flit n of a port
 are visible before any copy of its flit n+1, and at least one cycle passes between the last copy of
 one and the first copy of the next. The order between flits of different ingress ports at one unit
-is free.
+follows from these grants.
 
 6.2 Latency and Rate
 --------------------
@@ -259,7 +263,7 @@ delivered in all cases.
 =======================================  ================================================
 Condition at the end of cycle v+1        Outcome
 =======================================  ================================================
-Slot at or above SLOT_COUNT              SLOT_RANGE, no slot changes
+Slot not armed, at or above SLOT_COUNT   SLOT_RANGE, no slot changes
 Slot not armed                           NOT_ARMED
 Byte count above the remaining count     UNDERFLOW, slot disarmed, completion visible in
                                          cycle v+3
@@ -286,8 +290,8 @@ Otherwise                          Slot armed with the byte count
 The rows of both tables are in priority order, and an arm or a flit raises at most one error, that
 of its first matching row. A zero-byte arm of an armed slot therefore raises ARM_ZERO alone, and the
 slot keeps counting. An arm and a flit that meet at one edge are two requests and can raise one
-error each (section 12). A slot at or above a lowered SLOT_COUNT keeps its state and resumes counting
-when the count is raised again.
+error each (section 12). An armed slot at or above a lowered SLOT_COUNT keeps counting and completes
+as usual, and an arm of it raises SLOT_RANGE until SLOT_COUNT is raised above it.
 
 7.3 Rules for Compute Units
 ---------------------------
@@ -351,9 +355,10 @@ Write of an illegal field value                ERROR after the wait states, the 
 
 A legal access has four to six wait states, the data-phase cycles with ``hreadyout`` at 0 before the
 cycle in which it is 1. The count is four or five, depending on the phase between the two clocks,
-and six when a synchronizer resolves a cycle late. A write of an illegal field value has the same
-wait states, followed by the two-cycle ERROR. An access that is answered with ERROR at once has one
-wait state, the first cycle of the ERROR response, and an IDLE or BUSY transfer has none.
+and six when a synchronizer resolves a cycle late. A write of an illegal field value has four to six
+cycles with ``hreadyout`` and ``hresp`` at 0, followed by the two-cycle ERROR. An access that is
+answered with ERROR at once has one wait state, the first cycle of the ERROR response, and an IDLE
+or BUSY transfer has none.
 
 9 Registers
 ===========
@@ -373,7 +378,9 @@ Address     Name                   Access     Reset value        Content
 0x004       PARAMS                 RO         0x0000_8414        Slots, ports and units
                                               at 20 slots
 0x008       QUEUE_DEPTH            RW         0x8888_8888        Queue depth of each unit
-0x00C       SLOT_COUNT             RW         0x0000_0014        Configured slots of all units
+0x00C       SLOT_COUNT             RW         BARRIER_SLOTS      Configured slots of all units
+                                              (0x0000_0014 at
+                                              20 slots)
 0x010       ERR_STATUS             W1C        0                  Sticky bit for each error class
 0x040 + 4k  ERR_COUNT_k            RO, write  0                  Events of class k, k = 0 to 9
                                    clears
@@ -390,10 +397,10 @@ Address     Name                   Access     Reset value        Content
                                                                  last window, final only
 ==========  =====================  =========  =================  ===================================
 
-The monitor port p runs from 0 to 11 (section 13.1). The addresses of p from 12 to 15 in each bank of
-monitor registers are unmapped. A write to ID, PARAMS, MON_EVENT, MON_STALL_p or MON_OCC_p is
-answered OKAY and changes nothing. A write to ERR_COUNT_k clears it, whatever the data. A read has no
-side effect.
+The monitor port p runs from 0 to 11 (section 13.1). The addresses of p from 12 to 15 in each bank
+of monitor registers are unmapped. A write to ID, PARAMS, MON_EVENT, MON_STALL_p or MON_OCC_p is
+answered OKAY and changes nothing. A write to ERR_COUNT_k clears it, whatever the data. A read has
+no side effect.
 
 9.2 Fields
 ----------
@@ -425,7 +432,9 @@ is answered with ERROR and is not applied.
 ====  ====================================  =============  ==================
 Bits  Field                                 Reset          Legal values
 ====  ====================================  =============  ==================
-5:0   Slots in use, the same for all units  20             1 to BARRIER_SLOTS
+5:0   Slots in use, the same for all units  BARRIER_SLOTS  1 to BARRIER_SLOTS
+                                            (0x0000_0014
+                                            at 20 slots)
 31:6  Reserved, reads 0                     0              0
 ====  ====================================  =============  ==================
 
@@ -467,8 +476,9 @@ Bit  Class        Event                                  Flit or request        
 1    PARITY_BUF   Parity mismatch at the buffer output   Delivered unchanged         4
 2    EMPTY_MASK   Flit with a mask of 0                  Dropped, credit returned    4
 3    NO_CREDIT    Flit while 64 entries are held         Dropped, no credit          4
-4    SLOT_RANGE   Arm or flit to a slot at or above      Arm dropped, flit           16
-                  SLOT_COUNT                             delivered
+4    SLOT_RANGE   Arm to a slot at or above              Arm dropped, flit           16
+                  SLOT_COUNT, or flit to such a slot     delivered
+                  that is not armed
 5    NOT_ARMED    Flit to a slot that is not armed       Delivered                   8
 6    UNDERFLOW    Byte count above the remaining count   Delivered, slot completed   8
 7    ARM_BUSY     Arm of a slot that is armed            Arm dropped                 8
@@ -546,12 +556,14 @@ Reset                                    ERROR window
                                          for one cycle if that is later
 ``hresetn`` low for one cycle or longer  Opens at the first edge at which ``hresetn`` is
                                          low and closes 8 to 10 edges after that edge, or
-                                         3 to 5 edges after ``hresetn`` rises if that is
-                                         later
+                                         4 to 6 edges after the last edge at which
+                                         ``hresetn`` is low, if that is later
 =======================================  ==================================================
 
-The handshake runs while a reset is held, so after a long reset the window closes sooner after the
-release than after a short one.
+An access taken from the edge at which a window opens up to the edge before the one at which it
+closes is answered with ERROR, and one taken at the closing edge is handled as usual. The handshake
+runs while a reset is held, so after a long reset the window closes sooner after the release than
+after a short one.
 
 An access that is waiting for its response when the window opens ends with ERROR. An access taken
 between the core reset edge and the opening of the window waits and then ends with ERROR, so all
@@ -583,6 +595,9 @@ the ERROR window closes                                 reaches the register fil
 AHB-Lite transfer in the first ``hclk`` cycle after     Two-cycle ERROR, because the ERROR window is
 ``hresetn`` rises                                       open (section 11.3)
 Unit credit in the first cycle after ``hresetn`` rises  Counted as usual, traffic is not reset
+AHB-Lite access in its data phase at the first edge     Abandoned, because the master is reset with
+that samples ``hresetn`` low                            the bus. A write is applied whole or lost
+                                                        (section 11.2)
 ======================================================  =============================================
 
 12 Requests that Meet
@@ -596,8 +611,8 @@ and monitor windows as in section 13.
 Requests that meet                                    Outcome
 ====================================================  ===================================================
 Arm driven in cycle n and flit visible in cycle n,    Merged, slot armed with A - b, no error
-one slot, slot not armed, arm bytes A above
-flit bytes b
+one slot below SLOT_COUNT and not armed, arm bytes
+A above flit bytes b
 The same with b equal to A                            Merged, completion visible in cycle n+3, slot
                                                       left disarmed, no error
 The same with b above A                               UNDERFLOW for the flit, completion visible in
@@ -605,8 +620,11 @@ The same with b above A                               UNDERFLOW for the flit, co
 The same with A equal to 0                            ARM_ZERO for the arm, NOT_ARMED for the flit,
                                                       slot left disarmed
 Arm driven in cycle n and flit visible in cycle n,    ARM_BUSY, arm dropped, the flit counts as usual,
-one slot, slot armed                                  also when it completes the slot
+one slot below SLOT_COUNT and armed                   also when it completes the slot
 Arm and flit as above, slot at or above SLOT_COUNT    SLOT_RANGE twice (arm and flit), no slot changes
+and not armed
+Arm and flit as above, slot at or above SLOT_COUNT    SLOT_RANGE for the arm, which is dropped, and
+and armed                                             the flit counts as usual
 Arm driven in cycle n and flit visible in cycle n     Both applied
 for different slots
 Flit visible in cycle n and arm driven in cycle       NOT_ARMED for the flit, which is not counted,
@@ -619,8 +637,8 @@ Flits visible in cycles n and n+1 for one slot        The second counts from the
                                                       left. If the first completes the slot, the
                                                       second raises NOT_ARMED, unless an arm driven
                                                       in cycle n+1 is merged with it
-Two or more ingress ports with heads for one unit     One is granted by round-robin (section 6.1),
-in one cycle                                          the others wait. Order between ports is free
+Two or more ingress ports with heads for one unit     One is granted by round-robin, and the others
+in one cycle                                          wait in the order of section 6.1
 One head for several units in one cycle               Each unit grants independently, and the copies
                                                       are visible together or in different cycles
 Credit pulse driven in cycle t and a grant for the    Both counted, the outstanding count is unchanged
@@ -629,8 +647,9 @@ Credit pulse with no flit outstanding, with or        CREDIT_OVER, pulse dropped
 without a grant at the same edge
 QUEUE_DEPTH written below the outstanding count       No grant to that unit until the count is below
                                                       the new depth, nothing is lost
-SLOT_COUNT lowered while slots above it are armed     Those slots keep their state, take no arm or
-                                                      count (SLOT_RANGE) and resume when it is raised
+SLOT_COUNT lowered while slots at or above the new    Those slots keep counting and complete as usual,
+value are armed                                       and an arm of one raises SLOT_RANGE until
+                                                      SLOT_COUNT is raised above it
 Write of 1 to an ERR_STATUS bit in the cycle in       The bit stays set
 which hardware sets it
 Write to ERR_COUNT_k in the cycle of class k events   Counter holds that cycle's events (clear, then add)

@@ -193,8 +193,10 @@ back-to-back flits to one slot do not stall.
 A result of zero disarms the slot and registers a completion, which is loaded into the done pin
 register at the next edge. A subtraction that borrows is treated as a result of zero. The slot is
 disarmed and completes, and UNDERFLOW is recorded, so a unit that receives too many bytes still gets
-its completion and its slot is free for the next arm. An arm and a flit for one idle slot at one
-edge are merged, and the flit counts down from the arm's byte count instead of the stored count. The
+its completion and its slot is free for the next arm. An arm and a flit for one idle slot below
+SLOT_COUNT at one edge are merged, and the flit counts down from the arm's byte count instead of the
+stored count. A flit to an armed slot counts down whatever SLOT_COUNT holds, and only an arm or a
+flit to an idle slot is checked against SLOT_COUNT, so lowering it never strands an armed slot. The
 barrier sits next to its egress port, and the budget of the loop is given below.
 
 =======================================================  ===========
@@ -277,12 +279,12 @@ c+4+u       Credit available to the arbiter, next grant at the end of the cycle
 
 The round trip is therefore ``u + 4`` cycles. At full rate the credits of the last ``u + 3`` grants
 are outstanding when the next grant is made. A depth of at least ``u + 4`` is needed, and a depth
-``D`` below it gives ``D / (u + 4)`` flits per cycle. A unit that returns each credit one cycle after
-it takes the flit has ``u`` of 1 and a round trip of five cycles, and a depth of 4 gives it 4/5 of a
-flit per cycle. The earlier figure of seven cycles assumed a unit that registers its pins, writes
-its queue and frees the entry a cycle later, for which ``u`` is 3. The queue depth resets to 8,
-which gives full rate for ``u`` up to 4 and still covers a unit with ``u`` of 3 should the reserved
-crossbar retiming stage be added (Design Review, R8 and R14).
+``D`` below it gives ``D / (u + 4)`` flits per cycle. A unit that returns each credit one cycle
+after it takes the flit has ``u`` of 1 and a round trip of five cycles, and a depth of 4 gives it
+4/5 of a flit per cycle. The earlier figure of seven cycles assumed a unit that registers its pins,
+writes its queue and frees the entry a cycle later, for which ``u`` is 3. The queue depth resets to
+8, which gives full rate for ``u`` up to 4 and still covers a unit with ``u`` of 3 should the
+reserved crossbar retiming stage be added (Design Review, R8 and R14).
 
 The L2 credit loop has 64 credits against an uncontended round trip of about eight cycles and does
 not limit the admitted rate.
@@ -389,7 +391,7 @@ PARITY_IN       Ingress pin register, in the cycle after capture
 PARITY_BUF      Head queue entry, once for each flit read from the buffer
 EMPTY_MASK      Ingress admission, in the cycle after capture
 NO_CREDIT       Ingress admission, when 64 entries are held
-SLOT_RANGE      Barrier, on an arm and on a delivered flit
+SLOT_RANGE      Barrier, on an arm, and on a delivered flit to an idle slot
 NOT_ARMED       Barrier, on a delivered flit
 UNDERFLOW       Barrier, on a delivered flit
 ARM_BUSY        Barrier, on an arm
@@ -600,14 +602,14 @@ net within a few microns. A tie for each spare would add 700 cells on the base f
 outputs are left open.
 
 The spare flip-flops are clocked from the core tree, or from the fabric tree in the one northern
-group whose nearest registers are clocked by ``hclk``. Each is ungated, so it
-works under any enable that a fix gives it. The 100 clock pins of the base add about 0.5 fF each to
-the leaves, and the tree builder balances them as sinks. A tied clock would save that power and
-leave the tree as it was, but a fix would then have to route a clock leaf to the flip-flop in metal,
-on a net that the tree had not balanced. The spare flip-flops are on no scan chain, with scan enable
-and scan input tied low. Each chain would lengthen by about seven flip-flops and carry registers that do
-nothing. A fix that takes a spare flip-flop leaves it outside scan, unless the fix also cuts it into
-a chain, which costs one link cut and two connections in metal.
+group whose nearest registers are clocked by ``hclk``. Each is ungated, so it works under any enable
+that a fix gives it. The 100 clock pins of the base add about 0.5 fF each to the leaves, and the
+tree builder balances them as sinks. A tied clock would save that power and leave the tree as it
+was, but a fix would then have to route a clock leaf to the flip-flop in metal, on a net that the
+tree had not balanced. The spare flip-flops are on no scan chain, with scan enable and scan input
+tied low. Each chain would lengthen by about seven flip-flops and carry registers that do nothing. A
+fix that takes a spare flip-flop leaves it outside scan, unless the fix also cuts it into a chain,
+which costs one link cut and two connections in metal.
 
 The spare gates, the tie cells and the tie nets are protected from sizing, buffering and removal
 by repair, from the stage that inserts them onward. The flip-flops are protected once the tree has
@@ -621,10 +623,10 @@ check proves the netlist with the spares against the synthesized one.
 ========================
 
 M1 and M2 carry the cell rails, and M5 and M6 carry the intermediate straps, which M7 straps join to
-the mesh on M8 and M9. Signals use M1 to M7. The M4 supply stripes of the macros are strapped from M5
-straps that run over each macro. M8 and M9 carry no signal, so the mesh is built of 2 um straps, the
-widest that the rules allow, at their spacing of 1.2 um, and covers 62% of each layer. The chip grid
-feeds the mesh through its bump pads on M9. The bump array and the place of the block on it are
+the mesh on M8 and M9. Signals use M1 to M7. The M4 supply stripes of the macros are strapped from
+M5 straps that run over each macro. M8 and M9 carry no signal, so the mesh is built of 2 um straps,
+the widest that the rules allow, at their spacing of 1.2 um, and covers 62% of each layer. The chip
+grid feeds the mesh through its bump pads on M9. The bump array and the place of the block on it are
 given in the Iller-MCB Integration Notes, section 7.2, and the feed points of the sign-off
 configuration are derived from them.
 
@@ -985,10 +987,10 @@ derivative's outline (run T16), 5.3% above 52,000, because its monitors add 14.8
 
 The design description cannot override parameters, and the default in the RTL of the top module is
 the value used. The slot field in the header and on the arm pins is five bits wide at any slot
-count, and a slot at or above the configured count is an error. PARAMS reads 0x0000_8414 and
-SLOT_COUNT resets to 20 (Iller-MCB Interface, section 9). Software written for release 1.1 must
-read the slot count from PARAMS, because a write of SLOT_COUNT above 20 is answered with ERROR and
-is not applied.
+count. An arm of a slot at or above the configured count, and a flit to such a slot that is not
+armed, are errors. PARAMS reads 0x0000_8414 and SLOT_COUNT resets to 20 (Iller-MCB Interface
+Specification, section 9). Software written for release 1.1 must read the slot count from PARAMS,
+because a write of SLOT_COUNT above 20 is answered with ERROR and is not applied.
 
 The final revision adds a monitor to each port (section 12). It keeps the outline and pins of the
 base, and its placement reaches about 46%.
@@ -1060,10 +1062,11 @@ share one clock gate, which is closed while the monitors are stopped, and the re
 flags have a gate that opens at window ends. MON_WINDOW and each of the 24 thresholds have a gate of
 their own, so their flops load the write data without a hold select. A write of W above 0 is
 followed by one priming cycle, in which the tap registers load, and windows of W cycles then follow
-back to back. At the last edge of a window the stall count and the occupancy sum are latched into
-MON_STALL_p and MON_OCC_p, and the accumulators start again with the first cycle of the next window.
-Any write to MON_WINDOW discards the window in progress, which lasts until its latch edge. The exact
-cycles are given in the Iller-MCB Interface Specification, section 13.
+back to back. The first window counts the values from the priming cycle on (Iller-MCB Interface
+Specification, section 13.2). At the last edge of a window the stall count and the occupancy sum
+are latched into MON_STALL_p and MON_OCC_p, and the accumulators start again with the first cycle
+of the next window. Any write to MON_WINDOW discards the window in progress, which lasts until its
+latch edge. The exact cycles are given in the Iller-MCB Interface Specification, section 13.
 
 12.4 Thresholds and Events
 --------------------------
@@ -1098,8 +1101,8 @@ saturation logic. Such logic could never act, and coverage could not reach it. T
 ---------
 
 The plan allows about 8% more logic for the monitors. Synthesis of both revisions from the frozen
-RTL, in run R4, gave the figures below. The base netlist is the same with and without the monitor RTL, because
-all of it is under the define.
+RTL, in run R4, gave the figures below. The base netlist is the same with and without the monitor
+RTL, because all of it is under the define.
 
 ========================  ========  ========  =================
 Figure                    Base      Final     Added
@@ -1117,9 +1120,9 @@ for the stall count and its result, 22 and 22 for the occupancy sum and its resu
 the thresholds, 2 flags and the event pin), each unit port 118, and MON_WINDOW with the
 sequencer 37. They take 441 um2, which is 7.4% of the base's standard-cell area before any logic.
 The kit's flops used here have an inverted output only, so most of them also bring an inverter.
-The other added cells, about 2,300, are the incrementers, the adders, the 24 compares, the restart selects,
-the reset gates and the read multiplexer. No monitor path is among the 20 worst paths of the final,
-and the arbitration and count-down loops are unchanged.
+The other added cells, about 2,300, are the incrementers, the adders, the 24 compares, the restart
+selects, the reset gates and the read multiplexer. No monitor path is among the 20 worst paths of
+the final, and the arbitration and count-down loops are unchanged.
 
 Run R4 placed the final at 46.24% of the core less the keep-out (45.60% by sign-off's count) and the
 base at 42.42% (41.86%), in one outline and with one pin placement, against the plan's figures of
