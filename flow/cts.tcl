@@ -44,8 +44,18 @@ set_wire_rc -clock -layer M5
 
 # Every switching port meets one buffer, which stands at its pin and
 # carries the outside load or drive. Clock inputs get their tree instead,
-# and constant ports (scan_en, the tied event pins) stay as they are.
+# and the tied event pins stay as they are.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+
+# buffer_ports leaves out scan_en, which the functional constraints hold at
+# 0, but the tester switches it between shift and capture. Its buffer is
+# placed just inside the north edge at the pin, and repair builds the
+# enable tree below it.
+set scan_en_box [[$block findBTerm scan_en] getBBox]
+set scan_en_x   [expr {double([$scan_en_box xCenter]) / $dbu}]
+set scan_en_y   [expr {double([$scan_en_box yMin]) / $dbu - 2.0}]
+insert_buffer -net scan_en -buffer_cell BUFx2_ASAP7_75t_L -location [list $scan_en_x $scan_en_y] \
+    -buffer_name scan_en_port_buffer -net_name scan_en_buffered
 detailed_placement
 
 # ------------------------------------------------------------------
@@ -135,8 +145,8 @@ foreach sdc $sdc_files {
 }
 
 # Scan enable is left free, so the shift paths into SI get hold repair in
-# the same pass as the functional ones. It is held in both sign-off modes,
-# so its own paths into SE are not timed here.
+# the same pass as the functional ones. Its own paths into the clock
+# gates' SE pins are timed only in mode shift, at 10 ns, by sign-off.
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 
@@ -173,11 +183,17 @@ global_connect
 # ------------------------------------------------------------------
 
 set scan_en_net   [[$block findBTerm scan_en] getNet]
-set scan_en_loads [llength [$scan_en_net getITerms]]
-if {$scan_en_loads > 64} {
-    error "scan_en drives $scan_en_loads pins with no buffer tree"
+set scan_en_loads [$scan_en_net getITerms]
+set scan_en_buffer [[lindex $scan_en_loads 0] getInst]
+if {[llength $scan_en_loads] != 1 || ![string match BUF* [[$scan_en_buffer getMaster] getName]]} {
+    error "scan_en drives [llength $scan_en_loads] pins, not one buffer"
 }
-puts "cts: scan_en drives $scan_en_loads pins"
+set buffer_output [$scan_en_buffer findITerm Y]
+set tree_loads    [llength [[$buffer_output getNet] getITerms]]
+if {$tree_loads > 64} {
+    error "the scan_en buffer drives $tree_loads pins with no buffer tree"
+}
+puts "cts: scan_en drives one buffer, which drives [expr {$tree_loads - 1}] pins"
 
 # ------------------------------------------------------------------
 # Reports and save
