@@ -13,17 +13,18 @@ a unit once the bytes that the unit expects have arrived. The block is flat, 194
 ASAP7, with twelve 64x64 register-file macros. Traffic runs on the core clock at 1.1 GHz, and
 configuration and status are reached over AHB-Lite on the fabric clock at 400 MHz.
 
-These notes describe release 2.0, the area-recovery derivative, whose RTL and outline were frozen
-at commit ce857ce. It has 20 barrier slots for each unit in place of the 24 of release 1.1, and its
-outline of 443 rows is 849.1 um2 smaller than release 1.1's 198.288 x 123.930 um (Iller-MCB Block
-Specification, section 6.1). It was signed off in run R11, which rebuilt both revisions from a clean
-checkout of commit 05184c4 with that RTL and outline and ended SIGNOFF PASS on both levels. The
-release run R14 rebuilt both revisions from the release commit
-c80b7ab2e6a1d5cce569712410d5d8fbea933682 and ended SIGNOFF PASS on both levels, also under the
-release bars. Its layouts and hand-off views are those of run R11 byte for byte, so the figures of
-run R11 below are also those of the release. Figures of release 1.1 are given for comparison, or
-where an analysis was not repeated on the derivative, and are marked with their runs. Section 11
-lists what the chip must change from release 1.1.
+These notes describe release 2.0.1, release commit 4817c7a2983b0eedcee21556e9ffff1598eef1ff. It is
+release 2.0, the area-recovery derivative whose outline was fixed at commit ce857ce, with the
+barrier rule for a slot above a lowered slot count, the shift constraints and a buffer at the
+``scan_en`` pin changed (section 12). It has 20 barrier slots for each unit in place of the 24 of
+release 1.1, and its outline of 443 rows is 849.1 um2 smaller than release 1.1's 198.288 x 123.930
+um (Iller-MCB Block Specification, section 6.1). Run R16 rebuilt both revisions in a fresh clone of
+commit 7a4fed9 and ended SIGNOFF PASS on both levels, and the figures below that come from the
+layouts, the hand-off views and the sign-off reports are that run's. The release run R17 rebuilt
+both revisions from the release commit. Figures of releases 1.1 and 2.0 are given for comparison, or
+where an analysis was not repeated on release 2.0.1, and are marked with their runs. Section 11
+lists what the chip must change from release 1.1, and section 12 what it must change from release
+2.0.
 
 The base and final revisions share one outline and one pin map, and the final takes the place of
 the base with no change at the chip level (section 9). The views that the chip receives are listed
@@ -52,8 +53,8 @@ Both clock pins are on the north edge near the centre, ``hclk`` at x = 103.596 u
 at x = 104.848 um. Mode ``func`` holds ``scan_en`` at 0. Mode ``shift`` holds it at 1, with both
 clocks at 100 MHz. Release 1.1 was signed off for setup at the SS corner (0.63 V, 100 C) and for
 hold at the FF corner, with 5% OCV on cells and nets, 10% on the register-file macros, and a clock
-uncertainty of 27 ps for setup and 8 ps for hold, and the derivative was signed off to the same
-targets in run R11. The uncertainty must cover the jitter of the chip's clocks at the block's pins.
+uncertainty of 27 ps for setup and 8 ps for hold, and release 2.0.1 was signed off to the same
+targets in run R16. The uncertainty must cover the jitter of the chip's clocks at the block's pins.
 
 2.2 Port Budgets
 ----------------
@@ -89,26 +90,27 @@ has a small tree of its own in the north centre. ``make clock-report`` gives the
 (the mean clock arrival at the registers) and the skew (the spread from the first to the last
 register) of each clock at the SS, TT and FF corners of the routed layout, and the timing reports of
 the hand-off views give the same for each mode (section 8.3). The table below holds the figures of
-run R11 (commit 05184c4), the derivative's layouts with their spare cells, in ps, for the registers
-of each clock.
+run R16 (commit 7a4fed9), the layouts of release 2.0.1 with their spare cells, in ps, for the
+registers of each clock.
 
 ============  ======  ==========  ==========  ==========  ==========
 Clock         Corner  Insertion,  Skew,       Insertion,  Skew,
                       base        base        final       final
 ============  ======  ==========  ==========  ==========  ==========
-``core_clk``  SS      245.7       13.0        303.2       22.2
-``core_clk``  TT      176.2       12.0        218.1       18.3
-``core_clk``  FF      137.0       13.2        169.2       20.5
-``hclk``      SS      79.4        2.8         91.7        1.6
-``hclk``      TT      57.3        2.5         65.8        1.7
-``hclk``      FF      44.7        2.3         51.0        2.1
+``core_clk``  SS      246.3       12.9        270.2       17.4
+``core_clk``  TT      176.8       12.0        194.9       14.0
+``core_clk``  FF      137.4       14.0        151.6       14.0
+``hclk``      SS      77.9        2.0         96.1        1.2
+``hclk``      TT      54.7        2.1         69.1        2.0
+``hclk``      FF      42.2        2.2         53.7        2.9
 ============  ======  ==========  ==========  ==========  ==========
 
-In run R11 the clock pins of the twelve macros arrive on average 1.3 ps before the registers' mean
-at SS on the base and 1.8 ps after it on the final. The Liberty views give each clock's latency at
-their own corner. The final's core tree in run R11 is 57.5 ps longer at SS than the base's, where
-release 1.1's was 23.7 ps shorter (run R9, commit d828bd7). A chip that takes the final in place of
-the base must therefore time its core-clock ports again with the final's views.
+In run R16 the clock pins of the twelve macros arrive on average 1.5 ps after the registers' mean
+at SS on the base and 0.1 ps after it on the final. The Liberty views give each clock's latency at
+their own corner. The final's core tree in run R16 is 23.9 ps longer at SS than the base's, where
+release 2.0's was 57.5 ps longer (run R14) and release 1.1's 23.7 ps shorter (run R9, commit
+d828bd7). A chip that takes the final in place of the base must therefore time its core-clock ports
+again with the final's views.
 
 3 Resets and Power-Up
 =====================
@@ -177,9 +179,9 @@ flit per cycle. At the reset depth of 8 this holds for u up to 4.
 
 The block has 2,615 signal pins, placed by script in a fixed order, and both revisions keep the
 edge, layer and position of each pin. Along each edge the pins alternate between its two layers.
-The edges are summarized below from the pins of the derivative's routed layout (commit ce857ce),
-and the LEF view (section 8) gives the shape, layer and position of every pin. The pins of the
-base's and the final's routed layouts are identical in shape, layer and position.
+The edges are summarized below from the LEF view of run R16 (section 8), which is byte for byte that
+of release 2.0 and gives the shape, layer and position of every pin. The pins of the base's and the
+final's routed layouts are identical in shape, layer and position.
 
 =====  ====================================  =====  ======  ==================================
 Edge   Ports                                 Pins   Layers  Extent
@@ -215,10 +217,11 @@ North  From west to east: ``pm_event``, ``scan_en``, ``scan_in``, ``hsel``, ``ha
 The compute units abut the west and east edges, and the L2 network reaches the south edge across a
 channel.
 
-The derivative keeps the pin names, edges, layers and order of release 1.1, but the positions follow
-its smaller outline. Release 1.1 had its pins at x = 1.1 to 197.1 um on the south edge, y = 122.8 to
-1.2 um on the west, y = 97.9 to 1.1 um on the east and x = 1.7 to 171.7 um on the north (run R9).
-A chip floorplan made for release 1.1 must therefore take the derivative's LEF view.
+Releases 2.0 and 2.0.1 keep the pin names, edges, layers and order of release 1.1, but the positions
+follow their smaller outline. Release 1.1 had its pins at x = 1.1 to 197.1 um on the south edge,
+y = 122.8 to 1.2 um on the west, y = 97.9 to 1.1 um on the east and x = 1.7 to 171.7 um on the
+north (run R9). A chip floorplan made for release 1.1 must therefore take the LEF view of release
+2.0.1.
 
 5.2 Keep-Out and Layers
 -----------------------
@@ -243,7 +246,7 @@ fabric domain, so no chain crosses clocks. In mode ``shift``, ``scan_en`` is 1, 
 data inverts at each register along a chain, and a chain of odd length shifts out the complement of
 the bits shifted in. No chain ends on the first stage of a synchronizer.
 
-The lengths come from the stitching report of the derivative's placed layouts (commit ce857ce). The
+The lengths come from the stitching report of the placed layouts of run R16 (commit 7a4fed9). The
 floorplan check counts the same lengths on the layouts with the spare cells, because the chains are
 stitched before the spares are placed.
 
@@ -255,10 +258,10 @@ Chain  Clock         Input            Output            Base        Final
 2      ``core_clk``  ``scan_in[2]``   ``scan_out[2]``   667         768
 3      ``core_clk``  ``scan_in[3]``   ``scan_out[3]``   667         767
 4      ``core_clk``  ``scan_in[4]``   ``scan_out[4]``   667         768
-5      ``core_clk``  ``scan_in[5]``   ``scan_out[5]``   666         768
-6      ``core_clk``  ``scan_in[6]``   ``scan_out[6]``   671         767
-7      ``core_clk``  ``scan_in[7]``   ``scan_out[7]``   673         771
-8      ``core_clk``  ``scan_in[8]``   ``scan_out[8]``   667         775
+5      ``core_clk``  ``scan_in[5]``   ``scan_out[5]``   666         773
+6      ``core_clk``  ``scan_in[6]``   ``scan_out[6]``   672         769
+7      ``core_clk``  ``scan_in[7]``   ``scan_out[7]``   672         771
+8      ``core_clk``  ``scan_in[8]``   ``scan_out[8]``   667         768
 9      ``core_clk``  ``scan_in[9]``   ``scan_out[9]``   667         767
 10     ``core_clk``  ``scan_in[10]``  ``scan_out[10]``  666         768
 11     ``core_clk``  ``scan_in[11]``  ``scan_out[11]``  667         768
@@ -269,10 +272,10 @@ Chain  Clock         Input            Output            Base        Final
 All                                                     10,266      11,779
 =====  ============  ===============  ================  ==========  ==========
 
-In run R11 (commit 05184c4) the scan shift simulation passed through all 16 chains of each revision,
-10,266 registers in the base and 11,779 in the final. The longest chain sets the shift of one
-pattern, 673 cycles (6.73 us at 100 MHz) in the base and 775 cycles (7.75 us) in the final. The
-spare flip-flops (100 in the base, 114 in the final, section 10) are on no chain.
+In run R16 the scan shift simulation passed through all 16 chains of each revision, 10,266 registers
+in the base and 11,779 in the final. The longest chain sets the shift of one pattern, 672 cycles
+(6.72 us at 100 MHz) in the base and 773 cycles (7.73 us) in the final. The spare flip-flops (100 in
+the base, 114 in the final, section 10) are on no chain.
 
 7 Power
 =======
@@ -285,28 +288,29 @@ which sustains the stated throughput, and with extracted parasitics. The sign-of
 each register-file macro at the power of its Liberty view, which is typical-only, plus the
 specification's estimate of 1.5 mW, and the macros draw most of the power, so every figure below is
 an estimate. The workload sets the activity of every pin of the routed netlist (100% annotated).
-The table holds the derivative's figures from the sign-off power and drop checks of run R11 (commit
-05184c4).
+The table holds the figures of release 2.0.1 from the sign-off power and drop checks of run R16
+(commit 7a4fed9).
 
 ============================================  ==========  ==========  =====
 Figure                                        Base        Final       Run
 ============================================  ==========  ==========  =====
-Power at the workload, SS                     112.9 mW    110.9 mW    R11
-Part drawn by the twelve macros               90.7 mW     90.6 mW     R11
-Clock tree and clock gates                    4.5 mW      4.6 mW      R11
-Registers                                     10.2 mW     9.1 mW      R11
-Logic                                         7.5 mW      6.5 mW      R11
-Current in each rail at 0.63 V                179 mA      176 mA      R11
-Worst static drop, VDD                        2.38%       2.37%       R11
-Worst static drop, VSS                        2.23%       2.23%       R11
+Power at the workload, SS                     112.9 mW    110.6 mW    R16
+Part drawn by the twelve macros               90.7 mW     90.7 mW     R16
+Clock tree and clock gates                    4.4 mW      4.5 mW      R16
+Registers                                     10.2 mW     9.1 mW      R16
+Logic                                         7.6 mW      6.4 mW      R16
+Current in each rail at 0.63 V                179 mA      176 mA      R16
+Worst static drop, VDD                        2.38%       2.36%       R16
+Worst static drop, VSS                        2.23%       2.22%       R16
 ============================================  ==========  ==========  =====
 
-Each revision is measured on its own workload run. Of the macros' 90.6 to 90.7 mW, about 72.7 mW is
-what their Liberty view gives at the workload's clock and 18.0 mW is the 1.5 mW a macro that the
-sign-off limits add. Release 1.1 drew 114.0 mW in the base and 111.5 mW in the final (run R9).
+Each revision is measured on its own workload run. Of the macros' 90.7 mW, about 72.7 mW is what
+their Liberty view gives at the workload's clock and 18.0 mW is the 1.5 mW a macro that the sign-off
+limits add. Release 2.0 drew 112.9 mW in the base and 110.9 mW in the final (run R14), and release
+1.1 114.0 mW and 111.5 mW (run R9).
 
 The worst node of each rail is at a pin of a register-file macro in the south band, at the same
-place in both revisions (run R11), as listed below.
+place in both revisions (run R16), as listed below.
 
 =====  ==================================================  ====================
 Rail   Worst node                                          Position
@@ -353,10 +357,10 @@ With the first VDD bump at (25, 12.5) um, as in runs R1 to R4, VSS had six pads,
 or more north of the macros' south edge, and its drop was about 1.5 times that of VDD.
 
 The static drop of the block is at most 3% of the supply on each rail at SS, 18.9 mV, counted from
-the feed points, with 1.5 mW added to each register-file macro. On the derivative's layouts, with
-the feed points above, the base drops 15.0 mV (2.38%) on VDD and 14.1 mV (2.23%) on VSS, and the
-final 14.9 mV (2.37%) and 14.0 mV (2.23%) (run R11, commit 05184c4). Release 1.1, with its first VDD
-bump at x = 12.5 um, dropped 16.0 mV (2.53%) on VDD and 13.5 mV (2.15%) on VSS in the base, and
+the feed points, with 1.5 mW added to each register-file macro. On the layouts of release 2.0.1,
+with the feed points above, the base drops 15.0 mV (2.38%) on VDD and 14.1 mV (2.23%) on VSS, and
+the final 14.9 mV (2.36%) and 14.0 mV (2.22%) (run R16, commit 7a4fed9). Release 1.1, with its first
+VDD bump at x = 12.5 um, dropped 16.0 mV (2.53%) on VDD and 13.5 mV (2.15%) on VSS in the base, and
 15.9 mV and 13.5 mV in the final (runs R7, R8 and R9). The drop of the chip grid up to the pads adds
 to the block's, so a cell of the block sees the chip's drop at its pads plus at most 18.9 mV. The
 chip grid's share of any chip-level budget is that budget less 18.9 mV, whatever the block measured.
@@ -365,10 +369,11 @@ chip grid's share of any chip-level budget is that budget less 18.9 mV, whatever
 ------------------------------
 
 The two revisions were compared on the layouts of release 1.1, in runs R8 and R9, and every figure
-of this section is theirs. The comparison, the power over a window of like traffic included, was not
-repeated on the derivative. On the derivative's layouts the sign-off power check of run R11 (commit
-05184c4) gave 112.9 mW in the base over a workload run of 2,584.85 ns and 110.9 mW in the final
-over 3,597.35 ns (section 7.1), so the final again reads 1.9 mW less on a run 39% longer.
+of this section is theirs unless marked. The comparison, the power over a window of like traffic
+included, was repeated neither on release 2.0 nor on release 2.0.1. On the layouts of release 2.0.1
+the sign-off power check of run R16 (commit 7a4fed9) gave 112.9 mW in the base over a workload run
+of 2,584.85 ns and 110.6 mW in the final over 3,597.35 ns (section 7.1), so the final again reads
+less, 2.3 mW, on a run 39% longer.
 
 The sign-off power check takes the activity of every pin from one run of the testbench's workload
 on the routed netlist, simulated without cell delays, and averages it over the whole run from reset
@@ -449,7 +454,7 @@ layouts whose clock trees were rebuilt with the spare flip-flops, and it was not
 The views below are built for each revision by ``make handoff`` from a checkout of the project, with
 ``REVISION=final`` on the command line for the final revision. They are written from the routed
 layout of the final stage into ``build/mcb_<revision>/handoff/``, so all of them describe one
-layout. The derivative's views were written and read back in run R11 (commit 05184c4), and the
+layout. The views of release 2.0.1 were written and read back in run R16 (commit 7a4fed9), and the
 figures of sections 8.2 and 8.3 are that run's unless marked. Section 8.4 traces the difference
 between the views and sign-off on the views of release 1.1 (runs R8 and R9).
 
@@ -518,21 +523,22 @@ unchanged, and the slack of every port is compared with the slack that the netli
 differ. The wire from the ``core_clk`` pin to the root buffer of the tree is a pin capacitance in
 the view, so the driver of the clock port sees another load than in the netlist, and the slack of
 the core-clock ports moves by a few picoseconds in either direction. Where the view gives a port
-more hold slack than the netlist, the chip must keep that difference as a margin. In run R11 the
-derivative's views gave at most the hold slack below more than the netlist, at the port named, and
-this is the hold margin that the Liberty views give away. On release 1.1's layouts run R9 gave at
-most 1.4 ps on the base and 2.6 ps on the final, and runs R6 and R8 up to 2.1 ps and 4.8 ps.
+more hold slack than the netlist, the chip must keep that difference as a margin. In run R16 the
+views of release 2.0.1 gave at most the hold slack below more than the netlist, at the port named,
+and this is the hold margin that the Liberty views give away. Release 2.0 gave at most 1.4 ps on the
+base and 3.1 ps on the final (run R14), release 1.1 gave 1.4 ps and 2.6 ps (run R9), and runs R6 and
+R8 gave up to 2.1 ps and 4.8 ps.
 
 ========  ===========================  ===========================
 Corner    Base                         Final
 ========  ===========================  ===========================
-SS        0.9 ps, ``scan_in[11]``      2.5 ps, ``cu_6_credit``
-TT        1.3 ps, ``scan_in[11]``      3.1 ps, ``cu_6_credit``
-FF        1.4 ps, ``scan_in[11]``      2.7 ps, ``cu_6_credit``
+SS        0.8 ps, ``cu_7_be[12]``      2.1 ps, ``cu_6_credit``
+TT        1.1 ps, ``cu_7_credit``      2.5 ps, ``cu_6_credit``
+FF        1.0 ps, ``cu_7_credit``      2.6 ps, ``cu_6_credit``
 ========  ===========================  ===========================
 
 These differences lie between the Liberty view and the netlist. Against sign-off the views give away
-more, and the chip must keep the margin of section 11.8, 7 ps at FF at every port. Some AHB-Lite
+more, and the chip must keep the margin of section 11.8, 9 ps at FF at every port. Some AHB-Lite
 inputs reach the slave's registers through several gates, and the view gives their checks less slack
 than the netlist, which is on the safe side.
 
@@ -614,28 +620,29 @@ Report                          Content
                                 netlist, with their difference
 ==============================  ==============================================================
 
-In run R11 every view of both revisions loaded, every name matched and every loaded net had
-parasitics. The load step read the worst slack below in ps, from ``mcb.v`` and ``mcb.spef`` with the
+In run R16 every view of both revisions loaded, every name matched and every loaded net had
+parasitics, and every report of both modes clocked every register, 10,378 in the base and 11,905 in
+the final. The load step read the worst slack below in ps, from ``mcb.v`` and ``mcb.spef`` with the
 SDC of each mode and corner.
 
 ======  ======  ==========  ==========  ==========  ==========
 Mode    Corner  Setup,      Hold,       Setup,      Hold,
                 base        base        final       final
 ======  ======  ==========  ==========  ==========  ==========
-func    SS      69.9        18.4        73.6        19.4
-func    TT      238.8       10.4        205.3       11.8
-func    FF      275.1       4.9         251.6       6.2
-shift   SS      209.7       18.0        180.3       19.4
-shift   TT      419.4       10.8        394.8       11.8
-shift   FF      530.0       6.5         510.0       6.2
+func    SS      91.4        16.2        69.6        20.6
+func    TT      224.8       11.4        220.3       13.1
+func    FF      267.1       6.3         268.6       6.9
+shift   SS      208.1       16.2        174.3       20.6
+shift   TT      412.1       11.4        386.0       13.1
+shift   FF      521.7       6.3         500.1       6.9
 ======  ======  ==========  ==========  ==========  ==========
 
 8.4 Hand-off Timing against Sign-off
 ------------------------------------
 
 The analysis of this section was made on the layouts of release 1.1, with the files of runs R8 and
-R9, and was not repeated on the derivative. The derivative's own figures against sign-off close the
-section.
+R9, and was repeated neither on release 2.0 nor on release 2.0.1. The figures of release 2.0.1
+against sign-off close the section.
 
 The load step times each revision with ``mcb.v``, ``mcb.spef`` and the SDC of the corner, and in
 run R8 (commit 4c77b6f524aecb0657fe79d8936182c51d61ae09) it read up to 7 ps less slack than the
@@ -740,38 +747,40 @@ layout.
 On the layouts of release 1.1 (run R9) the load step read 69.6 ps of setup slack at SS on the base
 and 76.0 ps on the final, against sign-off's 74.8 ps and 79.4 ps, so the views stay 5.2 ps and 3.4
 ps pessimistic. The attribution above was made on run R8's files and was repeated neither on run
-R9's nor on the derivative's.
+R9's nor on those of releases 2.0 and 2.0.1.
 
-The worst slack of the derivative's views and that of its sign-off timing check in mode ``func`` are
-compared below in ps (run R11, commit 05184c4). The difference is that of the views less sign-off.
+The worst slack of the views of release 2.0.1 and that of its sign-off timing check in mode ``func``
+are compared below in ps (run R16, commit 7a4fed9). The difference is that of the views less
+sign-off.
 
 =================  ==========  ==========  ==========
 Check              Hand-off    Sign-off    Difference
                    views
 =================  ==========  ==========  ==========
-Base, setup SS     69.9        74.0        -4.1
-Base, hold FF      4.9         5.8         -0.9
-Final, setup SS    73.6        78.6        -5.0
-Final, hold FF     6.2         4.9         +1.3
+Base, setup SS     91.4        96.4        -5.0
+Base, hold FF      6.3         5.9         +0.4
+Final, setup SS    69.6        73.5        -3.9
+Final, hold FF     6.9         7.1         -0.2
 =================  ==========  ==========  ==========
 
 The views stay pessimistic for setup at SS. At FF the worst hold path is the same in both timings of
-each revision, from ``cu_7_arm_bytes[12]`` to ``gen_unit[7].u_barrier.arm_bytes_q[12]`` in the base
-and from ``gen_port[2].u_ingress.read_pointer[0]`` to the low payload macro of port 2 in the final.
-On the final's path the views give 1.3 ps more hold slack than sign-off. Section 11.8 compares
-every endpoint and port, and the views read up to 6.7 ps more hold slack than sign-off at a port,
-so the chip must keep 7 ps of hold margin at FF. A chip that needs the signed-off hold figures must
-time the block with the sign-off extraction of the same layout.
+each revision, from ``hwrite`` to ``u_ahb_slave.write_q`` in the base and from
+``gen_unit[1].u_barrier.err_arm_range`` to the scan input of
+``gen_unit[1].u_barrier.remaining[14][19]`` in the final. On the base's path the views give 0.4 ps
+more hold slack than sign-off. Section 11.8 compares every endpoint and port, and the views read up
+to 8.3 ps more hold slack than sign-off at a port, so the chip must keep 9 ps of hold margin at FF.
+A chip that needs the signed-off hold figures must time the block with the sign-off extraction of
+the same layout.
 
 9 Final Revision in Place of the Base
 =====================================
 
 The final revision takes the place of the base in every cluster with no change at the chip level.
 The sign-off of the final compares its ports, pins, pin order and outline with the routed layout of
-the base, and runs R6, R8 and R9 found no change in release 1.1. The pins of the derivative's two
-routed layouts (commit ce857ce) are identical in name, layer, shape and position, and the sign-off
-of the final in run R11 (commit 05184c4) found no change of ports, pins, pin order or outline
-against the base's routed layout. The items below are the same in both revisions.
+the base, and runs R6, R8 and R9 found no change in release 1.1. In run R16 the LEF views of the
+two revisions are byte for byte the same, so their pins are identical in name, layer, shape and
+position, and the sign-off of the final found no change of ports, pins, pin order or outline against
+the base's routed layout. The items below are the same in both revisions.
 
 =================  ==================================================================
 Item               Both revisions
@@ -785,8 +794,8 @@ Registers          The same map below address 0x100
 =================  ==================================================================
 
 The revisions differ in the items below. The placed cells, without taps, fill, decap cells and
-macros, and the chains are those of the derivative's routed layouts (commit ce857ce), which run R11
-rebuilt. The power is the sign-off figure of run R11 (section 7.1).
+macros, and the chains are those of the routed layouts of run R16. The power is the sign-off figure
+of run R16 (section 7.1).
 
 =========================  ===================================  ==================================
 Item                       Base                                 Final
@@ -795,9 +804,9 @@ Item                       Base                                 Final
                            output buffers, no timing arcs
 ID register                0x4D43_4200                          0x4D43_4201
 Addresses from 0x100       Answered with ERROR                  Monitor registers
-Placed cells               48,451, 750 of them spares           55,630, 855 of them spares
-Core scan chains           666 to 673 registers                 767 to 775 registers
-Power at the workload, SS  112.9 mW (estimate)                  110.9 mW (estimate)
+Placed cells               48,567, 750 of them spares           55,388, 855 of them spares
+Core scan chains           666 to 672 registers                 767 to 773 registers
+Power at the workload, SS  112.9 mW (estimate)                  110.6 mW (estimate)
 =========================  ===================================  ==================================
 
 The cluster power manager may connect ``pm_event`` in the base, where the pins stay at 0. In the
@@ -831,8 +840,8 @@ which a sweep of dead logic would remove.
 ------------------
 
 Each group holds the cells below and one TIELOx1 for all 32 of their inputs. The outputs are open.
-The counts are those of the derivative's routed layouts (commit ce857ce), with 50 groups in the
-base and 57 in the final. Release 1.1 had 54 and 61 (run R9).
+The counts are those of the routed layouts of run R16, with 50 groups in the base and 57 in the
+final, as in release 2.0. Release 1.1 had 54 and 61 (run R9).
 
 ==============  =========  ==========  ==========
 Cell            In group   Base        Final
@@ -862,36 +871,36 @@ scan chain.
 The groups stand at the centres of the clusters of registers and logic of each region, along the
 data flow. The table gives their number and where they lie. The centre of every group, with its
 region and clock, is listed in ``doc/spares_base.csv`` and ``doc/spares_final.csv``, which the
-spares stage of the flow wrote for the derivative (commit ce857ce). The legalization of the later
-stages moves some spare cells (20 in the base, 63 in the final) by less than 1 um, so the group
-centres of the routed layouts lie within 0.4 um of those listed.
+spares stage of the flow wrote in run R16. The legalization of the later stages moves some spare
+cells by less than 1 um, so the group centres of the routed layouts of run R16 lie within 0.5 um of
+those listed.
 
 =============================  ======  ======  ===================================================
 Region                         Base    Final   Where the groups lie
 =============================  ======  ======  ===================================================
-Ingress                        17      16      South strip below the macros, and the head-queue
+Ingress                        17      17      South strip below the macros, and the head-queue
                                                band above them
-Arbiter and crossbar           1       2       South centre, above the macro band
-Egress, west                   3       3       Beside the unit 0 to 3 pins
-Egress, east                   3       4       Beside the unit 4 to 7 pins
-Barrier slots                  22      21      North-west and north-east quarters, and the west
+Arbiter and crossbar           1       1       South centre, above the macro band
+Egress, west                   4       4       Beside the unit 0 to 3 pins
+Egress, east                   3       3       Beside the unit 4 to 7 pins
+Barrier slots                  21      21      North-west and north-east quarters, and the west
                                                and east strips
-Port monitors                  --      5       Near the monitor registers (final only)
-Registers, AHB-Lite, FIFOs     4       6       North centre
+Port monitors                  --      6       Near the monitor registers (final only)
+Registers, AHB-Lite, FIFOs     4       5       North centre
 =============================  ======  ======  ===================================================
 
-The reach, the distance from any register to the centre of its nearest group, is 24.0 um in the
-base and 22.0 um in the final on the derivative's placed layouts (commit ce857ce), against the
-plan's bound of 30 um. Release 1.1 reached 24.9 um and 23.1 um (run R9). A fix that needs more
-cells of one function than the nearest group holds takes them from the next group, at a longer
-wire.
+The reach, the distance from any register to the centre of its nearest group, is 23.0 um in the base
+and 22.3 um in the final on the placed layouts of run R16, against the plan's bound of 30 um.
+Release 2.0 reached 24.0 um and 22.0 um (commit ce857ce), and release 1.1 24.9 um and 23.1 um (run
+R9). A fix that needs more cells of one function than the nearest group holds takes them from the
+next group, at a longer wire.
 
 10.4 An ECO in Metal
 --------------------
 
 The block's own flow has a scripted metal-only ECO stage on the routed database (``make
 eco-metal``), which run R10 rehearsed on the base of release 1.1 and run R12 on the base and the
-final of the derivative. A change is given as a list of new gates and connections, drawn from the
+final of release 2.0. A change is given as a list of new gates and connections, drawn from the
 edited netlist. Each new gate takes the nearest free spare of its function, its inputs are cut
 from the tie net, and the changed nets are routed again. The stage
 adds, removes, moves and resizes no cell and leaves the fill as it was, so the base layers do not
@@ -903,14 +912,15 @@ of the block with the same LEF footprint and pins.
 11 Changes from Release 1.1
 ===========================
 
-Release 2.0 is the area-recovery derivative of both revisions, commit
-c80b7ab2e6a1d5cce569712410d5d8fbea933682 (tag ``v2.0``). It does not take the place of release 1.1,
-commit d828bd71e1a74d1154f3bc986548284da8452887 (tag ``v1.1``), without changes at the chip level,
-because the outline, the pin positions, the feed points and a register's reset value differ. The
-pin names, directions, edges, layers and order, the clocks, the port budgets, the resets, the scan
-chains' ports and the register map are those of release 1.1. Each change is listed below with its
-value in both releases. The figures of release 2.0 come from its release run R14 and those of
-release 1.1 from run R9, both on the routed layouts of a clean checkout of the release commit.
+Release 2.0.1 is the area-recovery derivative of both revisions, release commit
+4817c7a2983b0eedcee21556e9ffff1598eef1ff. It does not take the place of release 1.1, commit
+d828bd71e1a74d1154f3bc986548284da8452887 (tag ``v1.1``), without changes at the chip level, because
+the outline, the pin positions, the feed points, a register's reset value and the barrier rule of
+section 12.2 differ. The pin names, directions, edges, layers and order, the clocks, the port
+budgets, the resets, the scan chains' ports and the register map are those of release 1.1. Each
+change is listed below with its value in both releases. The figures of release 2.0.1 come from run
+R16, on the routed layouts of a fresh clone of commit 7a4fed9, and those of release 1.1 from run R9,
+on the routed layouts of a clean checkout of its release commit.
 
 11.1 Outline, Keep-Out and Macros
 ---------------------------------
@@ -919,7 +929,7 @@ The outline keeps its aspect ratio of 1.6:1 and shrinks by eight rows. The keep-
 um at the north-east corner and moves with it.
 
 ============================  ==================================  ==================================
-Item                          Release 1.1                         Release 2.0
+Item                          Release 1.1                         Release 2.0.1
 ============================  ==================================  ==================================
 Die                           198.288 x 123.930 um, 24,573.8 um2  194.832 x 121.770 um, 23,724.7 um2
 Core, from (1.080, 1.080) um  196.128 x 121.770 um, 451 rows      192.672 x 119.610 um, 443 rows
@@ -932,9 +942,9 @@ The twelve register files keep their row at y = 11.904 um and their orientations
 ports 1 to 3 move west with the narrower core. The table gives the lower-left corner's x of each
 macro in um, from the components of the routed DEF. Both revisions place them alike.
 
-==========  ==============  ===========  ===========  ===========
-Port        Macro           Orientation  Release 1.1  Release 2.0
-==========  ==============  ===========  ===========  ===========
+==========  ==============  ===========  ===========  =============
+Port        Macro           Orientation  Release 1.1  Release 2.0.1
+==========  ==============  ===========  ===========  =============
 0           Low payload     FN           9.072        9.072
 0           High payload    N            27.432       27.432
 0           Header          FN           36.774       36.774
@@ -947,7 +957,7 @@ Port        Macro           Orientation  Release 1.1  Release 2.0
 3           Header          N            153.144      149.688
 3           High payload    FN           162.486      159.030
 3           Low payload     N            180.846      177.390
-==========  ==============  ===========  ===========  ===========
+==========  ==============  ===========  ===========  =============
 
 11.2 Pins
 ---------
@@ -961,7 +971,7 @@ edge by edge, in the order of section 5.1, with the direction, layer and centre 
 extents below come from ``--summary`` on the ``mcb.lef`` of each release.
 
 =====  =====  ======  ===============================  ===============================
-Edge   Pins   Layers  Release 1.1                      Release 2.0
+Edge   Pins   Layers  Release 1.1                      Release 2.0.1
 =====  =====  ======  ===============================  ===============================
 South  776    M5, M7  x = 1.116 to 197.136 um          x = 1.116 to 193.680 um
 West   852    M4, M6  y = 122.796 to 1.164 um          y = 120.636 to 1.164 um
@@ -972,13 +982,14 @@ North  135    M5, M7  x = 1.692 to 171.660 um          x = 1.692 to 168.204 um
 The clock pins move west with the north edge, ``hclk`` from x = 105.708 to 103.596 um and
 ``core_clk`` from x = 106.960 to 104.848 um. The SHA-256 digests of the script's output are given
 below. The base and the final give the same lists in each release, and the order of the pins is the
-same in both releases.
+same in both releases. Release 2.0.1 gives the digests of release 2.0 (run R14), because its LEF
+view is byte for byte that of release 2.0.
 
 ==========================  ==================================================================
 Output                      SHA-256
 ==========================  ==================================================================
 Full list, release 1.1      4138f0a22fbac1b26f1c0ccdde6e2134d5add627bf90752cbd0e3c470019a70d
-Full list, release 2.0      824a317fba334339462354ede56e407fb13fcd8bacd2178814d95d9fb2da1dce
+Full list, release 2.0.1    824a317fba334339462354ede56e407fb13fcd8bacd2178814d95d9fb2da1dce
 ``--names``, both releases  1d602115d0fd816fe8cce6a4e72b384cd3086c288c9eb08fe5b20c8998e67f31
 ==========================  ==================================================================
 
@@ -990,7 +1001,7 @@ so each rail keeps four columns of pads inside the narrower outline. The chip mu
 instance with its origin 10.0 um west and 8.5 um south of a VDD bump.
 
 ==============================  ========================  ========================
-Item                            Release 1.1               Release 2.0
+Item                            Release 1.1               Release 2.0.1
 ==============================  ========================  ========================
 First VDD bump                  x = 12.5 um, y = 8.5 um   x = 10.0 um, y = 8.5 um
 First VSS bump                  x = 37.5 um, y = 33.5 um  x = 35.0 um, y = 33.5 um
@@ -1006,24 +1017,23 @@ moved to the straps under the pads' new columns. Each configuration in ``signoff
 ----------------
 
 Each group holds the same 15 cells in both releases (section 10.2). The groups are placed anew for
-the derivative, from the clusters of registers and logic of its own placement, and their centres
-are listed in ``doc/spares_base.csv`` and ``doc/spares_final.csv``. Release 1.1's centres are
-written by its own spares stage and are not kept in the repository.
+each layout, from the clusters of registers and logic of its own placement, and the spares stage
+writes their centres (section 10.3). Release 1.1's centres are not kept in the repository.
 
-=============================  ===========  ===========  ===========  ===========
-Region                         Base, 1.1    Base, 2.0    Final, 1.1   Final, 2.0
-=============================  ===========  ===========  ===========  ===========
-Ingress                        17           17           17           16
-Arbiter and crossbar           1            1            1            2
-Egress, west                   4            3            3            3
-Egress, east                   3            3            4            4
-Barrier slots                  25           22           26           21
-Port monitors                  --           --           4            5
-Registers, AHB-Lite, FIFOs     4            4            6            6
+=============================  ===========  ===========  ===========  ============
+Region                         Base, 1.1    Base, 2.0.1  Final, 1.1   Final, 2.0.1
+=============================  ===========  ===========  ===========  ============
+Ingress                        17           17           17           17
+Arbiter and crossbar           1            1            1            1
+Egress, west                   4            4            3            4
+Egress, east                   3            3            4            3
+Barrier slots                  25           21           26           21
+Port monitors                  --           --           4            6
+Registers, AHB-Lite, FIFOs     4            4            6            5
 All groups                     54           50           61           57
 Spare cells                    810          750          915          855
-Reach, worst register          24.9 um      24.0 um      23.1 um      22.0 um
-=============================  ===========  ===========  ===========  ===========
+Reach, worst register          24.9 um      23.0 um      23.1 um      22.3 um
+=============================  ===========  ===========  ===========  ============
 
 11.5 Registers
 --------------
@@ -1032,19 +1042,20 @@ Two reset values change with the slot count. Software written for release 1.1 mu
 count from PARAMS and not assume 24.
 
 ==========  ======================  ==============  ==============  ==============
-Offset      Register                Release 1.1     Release 2.0     Legal writes
+Offset      Register                Release 1.1     Release 2.0.1   Legal writes
 ==========  ======================  ==============  ==============  ==============
 0x004       PARAMS, read-only       0x0000_8418     0x0000_8414     --
 0x00C       SLOT_COUNT, reset       0x0000_0018     0x0000_0014     1 to PARAMS[5:0]
 ==========  ======================  ==============  ==============  ==============
 
-PARAMS[5:0] gives the number of barrier slots of each unit, 20 in release 2.0. A write of
+PARAMS[5:0] gives the number of barrier slots of each unit, 20 in release 2.0.1. A write of
 SLOT_COUNT outside 1 to that number is answered with ERROR and is not applied, so a write of 24 from
 software made for release 1.1 leaves the count at its previous value. An arm of a slot at or above
 the count raises SLOT_RANGE and changes no slot (Iller-MCB Interface Specification, section 9).
 Software must therefore read PARAMS, set SLOT_COUNT within its range and arm only slots below it.
 A unit that waits for the completion of a slot it could not arm would otherwise wait forever. The
-case is row R27 of the Iller-MCB Design Review.
+case is row R27 of the Iller-MCB Design Review. A flit to a slot that is armed at or above a
+lowered count counts down as usual, which it did not in release 1.1 (section 12.2).
 
 11.6 Clock Latency
 ------------------
@@ -1053,17 +1064,17 @@ The chip balances its clock to the block's insertion delay, which the Liberty vi
 corner. The mean arrival at the registers changes as below, in ps, from the clock report of each
 routed layout.
 
-============  ======  ===========  ===========  ===========  ===========
-Clock         Corner  Base, 1.1    Base, 2.0    Final, 1.1   Final, 2.0
-============  ======  ===========  ===========  ===========  ===========
-``core_clk``  SS      280.3        245.7        256.6        303.2
-``core_clk``  FF      157.3        137.0        142.5        169.2
-``hclk``      SS      79.5         79.4         96.7         91.7
-``hclk``      FF      43.7         44.7         54.3         51.0
-============  ======  ===========  ===========  ===========  ===========
+============  ======  ===========  ===========  ===========  ============
+Clock         Corner  Base, 1.1    Base, 2.0.1  Final, 1.1   Final, 2.0.1
+============  ======  ===========  ===========  ===========  ============
+``core_clk``  SS      280.3        246.3        256.6        270.2
+``core_clk``  FF      157.3        137.4        142.5        151.6
+``hclk``      SS      79.5         77.9         96.7         96.1
+``hclk``      FF      43.7         42.2         54.3         53.7
+============  ======  ===========  ===========  ===========  ============
 
-In release 2.0 the final's core tree is 57.5 ps longer at SS than the base's. In release 1.1 it was
-23.7 ps shorter. A chip balanced for either revision of release 1.1 must therefore be balanced
+In release 2.0.1 the final's core tree is 23.9 ps longer at SS than the base's. In release 1.1 it
+was 23.7 ps shorter. A chip balanced for either revision of release 1.1 must therefore be balanced
 again.
 
 11.7 Boundary Timing
@@ -1072,36 +1083,34 @@ again.
 The worst slack of each port group in the Liberty views is listed below in ps, setup from the SS
 view and hold from the FF view, each against the block's own port budgets and read from the load
 step's model reports (``reports/liberty_<corner>.rpt``) by ``scripts/boundary_slack.py``. Every
-figure is positive in both releases. The final's L2 inputs lose 38.3 ps of setup and its unit inputs
-29.9 ps. On the final's worst L2 input, ``l2_3_data[37]``, the hand-off netlist at SS gives 117.0 ps
-against 179.5 ps in release 1.1. Its reference arrival and the clock of its pin register both come
-about 46 ps later and cancel, and its data path holds two hold buffers more, 67.0 ps, which the
-flow's hold repair inserted. The loss at the unit inputs was not traced.
+figure is positive in both releases. The largest losses of setup slack against release 1.1 are
+40.1 ps at the final's L2 outputs, 36.6 ps at its unit outputs and 25.0 ps at the base's AHB-Lite
+inputs, and they were not traced. The figures of release 2.0.1 are those of run R16.
 
-======================  ======  =====  ==========  ==========  ==========  ==========
-Port group              Dir.    Check  Base, 1.1   Base, 2.0   Final, 1.1  Final, 2.0
-======================  ======  =====  ==========  ==========  ==========  ==========
-L2 ports                input   setup  145.9       168.8       157.3       119.0
-L2 ports                input   hold   5.9         13.7        14.5        16.4
-L2 ports                output  setup  247.2       252.7       237.4       204.7
-L2 ports                output  hold   42.0        46.3        49.7        50.3
-Compute-unit ports      input   setup  312.1       315.6       309.3       279.4
-Compute-unit ports      input   hold   5.4         4.3         10.3        18.8
-Compute-unit ports      output  setup  299.1       315.7       326.6       317.7
-Compute-unit ports      output  hold   41.4        41.9        40.5        41.1
-Resets                  input   setup  96.3        93.9        85.8        91.5
-Resets                  input   hold   17.4        22.7        22.5        17.8
-AHB-Lite                input   setup  1071.7      1078.7      985.9       983.8
-AHB-Lite                input   hold   6.5         5.2         8.6         9.1
-AHB-Lite                output  setup  1184.5      1190.1      1171.1      1178.3
-AHB-Lite                output  hold   46.5        45.2        46.3        49.9
-Power-manager events    output  setup  --          --          254.9       267.4
-Power-manager events    output  hold   --          --          59.5        50.0
-Scan                    input   setup  355.2       365.3       361.6       351.7
-Scan                    input   hold   4.6         8.3         8.3         7.9
-Scan                    output  setup  306.9       327.5       288.2       345.1
-Scan                    output  hold   46.4        46.0        46.3        47.3
-======================  ======  =====  ==========  ==========  ==========  ==========
+======================  ======  =====  ============  ============  ============  ============
+Port group              Dir.    Check  Base, 1.1     Base, 2.0.1   Final, 1.1    Final, 2.0.1
+======================  ======  =====  ============  ============  ============  ============
+L2 ports                input   setup  145.9         145.6         157.3         160.6
+L2 ports                input   hold   5.9           10.5          14.5          15.4
+L2 ports                output  setup  247.2         241.7         237.4         197.3
+L2 ports                output  hold   42.0          45.2          49.7          50.5
+Compute-unit ports      input   setup  312.1         318.4         309.3         292.6
+Compute-unit ports      input   hold   5.4           8.3           10.3          13.0
+Compute-unit ports      output  setup  299.1         314.7         326.6         290.0
+Compute-unit ports      output  hold   41.4          39.6          40.5          41.2
+Resets                  input   setup  96.3          95.2          85.8          74.4
+Resets                  input   hold   17.4          22.6          22.5          24.1
+AHB-Lite                input   setup  1071.7        1046.7        985.9         991.8
+AHB-Lite                input   hold   6.5           5.5           8.6           9.0
+AHB-Lite                output  setup  1184.5        1194.4        1171.1        1185.4
+AHB-Lite                output  hold   46.5          51.1          46.3          44.7
+Power-manager events    output  setup  --            --            254.9         232.9
+Power-manager events    output  hold   --            --            59.5          62.7
+Scan                    input   setup  355.2         364.9         361.6         370.1
+Scan                    input   hold   4.6           6.5           8.3           11.2
+Scan                    output  setup  306.9         308.2         288.2         283.2
+Scan                    output  hold   46.4          44.3          46.3          46.9
+======================  ======  =====  ============  ============  ============  ============
 
 The base ties its event pins to 0, so they have no arcs.
 
@@ -1116,26 +1125,135 @@ extraction and constraints, and writes the hold slack of every endpoint and of e
 worst path through it) with ``SWAP_ENDPOINTS``. ``scripts/hold_compare.py`` compares the two, and
 with the load step's ``reports/liberty_ff.rpt`` also compares the Liberty view's port slack with
 sign-off. The table gives the largest amount, in ps, by which a view reads more hold slack than
-sign-off, over all ports and over the ports whose sign-off hold slack is below 20 ps.
+sign-off, over all ports and over the ports whose sign-off hold slack is below 20 ps. The figures of
+release 2.0.1 come from the views and the sign-off files of run R16.
 
-=======================================  ===========  ===========  ===========  ===========
-Views against sign-off at FF             Base, 1.1    Base, 2.0    Final, 1.1   Final, 2.0
-=======================================  ===========  ===========  ===========  ===========
-Netlist and SPEF, every port             5.8          5.7          6.0          5.6
-Netlist and SPEF, ports below 20 ps      4.5          3.1          3.9          4.0
-Liberty view, every port                 7.1          6.2          7.2          6.7
-Liberty view, ports below 20 ps          2.8          2.5          3.0          4.1
-Netlist and SPEF, every endpoint         6.6          8.2          6.6          8.4
-Worst path, views less sign-off          +2.2         -0.9         +0.3         +1.3
-=======================================  ===========  ===========  ===========  ===========
+=======================================  ===========  ===========  ===========  ============
+Views against sign-off at FF             Base, 1.1    Base, 2.0.1  Final, 1.1   Final, 2.0.1
+=======================================  ===========  ===========  ===========  ============
+Netlist and SPEF, every port             5.8          6.6          6.0          7.1
+Netlist and SPEF, ports below 20 ps      4.5          3.4          3.9          1.8
+Liberty view, every port                 7.1          7.1          7.2          8.3
+Liberty view, ports below 20 ps          2.8          2.6          3.0          1.3
+Netlist and SPEF, every endpoint         6.6          7.3          6.6          7.1
+Worst path, views less sign-off          +2.2         +0.4         +0.3         -0.2
+=======================================  ===========  ===========  ===========  ============
 
-The views read more hold slack than sign-off at 92 to 97% of the endpoints of each revision.
-``mcb.spef`` holds about 9% more wire capacitance than sign-off's extraction (section 8.4), which
+In run R16 the views read more hold slack than sign-off at 94% of the endpoints of the base and 96%
+of the final. ``mcb.spef`` holds about 9% more wire capacitance than sign-off's extraction (section
+8.4, and 9.2% in the base and 9.4% in the final of run R16 by ``scripts/spef_compare.py``), which
 lengthens the data paths, and that is the likely cause, but it was not traced path by path. The last
-row compares only the worst hold path of each timing, as the notes did before this release, and it
-understates the margin. A chip that times the block with either view must keep at least 7 ps of hold
-margin at FF at every port of release 2.0, which covers the largest difference of either revision
-(6.7 ps, the final's Liberty view). The same margin covers release 1.1 only up to 7.0 ps, and its
-largest difference was 7.2 ps. Inside the block the netlist and SPEF read up to 8.4 ps above
+row compares only the worst hold path of each timing, as the notes did before release 2.0, and it
+understates the margin. A chip that times the block with either view must keep at least 9 ps of hold
+margin at FF at every port of release 2.0.1, which covers the largest difference of either revision
+(8.3 ps, the final's Liberty view at ``scan_out[0]``). The same margin covers release 1.1, whose
+largest difference was 7.2 ps. Inside the block the netlist and SPEF read up to 7.3 ps above
 sign-off, so a chip that times the block flat with them must not take the block's internal hold
 slack from that timing.
+
+12 Changes from Release 2.0
+===========================
+
+Release 2.0.1 takes the place of release 2.0, commit c80b7ab2e6a1d5cce569712410d5d8fbea933682 (tag
+``v2.0``), in every cluster. The RTL of the barrier slots, the shift constraints and the clock-tree
+stage changed, so both revisions were built again from synthesis, and the chip takes every view of
+both revisions anew. The items below are what a chip that integrated release 2.0 must take over.
+The figures of release 2.0.1 come from run R16 and those of release 2.0 from run R14.
+
+12.1 Outline, Pins and Feed Points
+----------------------------------
+
+The LEF view of both revisions is byte for byte that of release 2.0 (SHA-256
+8a2c720813e8a73532d2f8129430f209ee2e7fecf47ee08d1006a3dd01e992fe), and ``scripts/pin_list.py`` gives
+both revisions the digests of release 2.0 (section 11.2). The sign-off of the final found no change
+of ports, pins, pin order or outline against the routed layout of the base. The outline, the pins,
+the keep-out, the macro places (section 11.1) and the feed points (section 11.3) are those of
+release 2.0, so the chip floorplan and bump array made for release 2.0 stand. The netlists, GDS,
+SPEF, Liberty views and SDC files of both revisions are new.
+
+12.2 Barrier Slots
+------------------
+
+A flit to an armed slot counts down, and completes the slot, whatever SLOT_COUNT holds. A flit
+raises SLOT_RANGE only when its slot is at or above SLOT_COUNT and not armed (Iller-MCB Interface
+Specification, sections 7.2, 10 and 12). An arm of a slot at or above SLOT_COUNT still raises
+SLOT_RANGE and is dropped, and an arm and a flit that meet are merged only below SLOT_COUNT. The
+outcomes differ from release 2.0 only for a slot that is armed when SLOT_COUNT is written at or
+below its number, as listed below.
+
+====================================  ==============================  ==============================
+Case                                  Release 2.0                     Release 2.0.1
+====================================  ==============================  ==============================
+Flit to a slot that is armed at or    SLOT_RANGE, not counted, the    Counted as usual, completion
+above SLOT_COUNT                      slot stays armed with its       when the count reaches 0
+                                      count
+Arm and flit at one edge, slot        SLOT_RANGE twice, the flit not  SLOT_RANGE for the arm, the
+armed at or above SLOT_COUNT          counted                         flit counted as usual
+====================================  ==============================  ==============================
+
+Software that lowers SLOT_COUNT while slots above the new value are armed therefore receives their
+completions, and ERR_COUNT_4 (SLOT_RANGE) counts no flit to an armed slot.
+
+12.3 Scan Enable and Shift Constraints
+--------------------------------------
+
+``scan_en`` drives one buffer (``BUFx2_ASAP7_75t_L``), placed just inside the north edge at the
+pin, and the scan-enable tree of the block is built below it. In release 2.0 the pin drove the tree
+itself. The chip's driver of ``scan_en`` therefore sees another load, which the Liberty views of
+run R16 give as below in fF.
+
+======  ==========  ==========
+Corner  Base        Final
+======  ==========  ==========
+SS      0.67        0.70
+TT      0.70        0.73
+FF      0.74        0.77
+======  ==========  ==========
+
+In mode ``shift`` the paths from ``scan_en`` to the test enables of the clock gates are timed
+against the 100 MHz clock. The load step of run R16 read at least 6,130.9 ps of setup slack at SS
+and 144.8 ps of hold slack at FF at the pin in both revisions.
+
+The shift SDC holds ``scan_en`` at 1 at the SE pin of each scan flop, one line for each register on
+a chain (10,266 in the base and 11,779 in the final), and leaves the SE pins of the clock gates free
+(section 8.3). The hand-off shift SDC of release 2.0 held the value at the same pins of its own
+netlist. The pin names follow the netlists, so the chip takes the new files of both revisions. The
+block's own shift constraints now hold the value there too, and the sign-off of release 2.0.1 timed
+every register in mode ``shift``, 10,378 in the base and 11,905 in the final. The sign-off of
+release 2.0 held the value at the ``scan_en`` port and timed only the registers outside the gated
+banks in that mode.
+
+12.4 Scan Chains, Clock Latency and Hold Margin
+-----------------------------------------------
+
+The chains keep their ports, clocks and totals, and their contents and order follow the new
+placements, so the test program needs new patterns for both revisions. The chains whose length
+changes in either revision are listed below (section 6).
+
+=====  ==========  ===========  ==========  ============
+Chain  Base, 2.0   Base, 2.0.1  Final, 2.0  Final, 2.0.1
+=====  ==========  ===========  ==========  ============
+5      666         666          768         773
+6      671         672          767         769
+7      673         672          771         771
+8      667         667          775         768
+=====  ==========  ===========  ==========  ============
+
+The longest chain shifts in 672 cycles in the base and 773 in the final, against 673 and 775 in
+release 2.0. The spare cells keep their mix and count, and their groups are placed anew, with the
+counts by region of section 10.3. The mean clock arrival at the registers changes as below, in ps
+(section 11.6).
+
+============  ======  ==========  ===========  ==========  ============
+Clock         Corner  Base, 2.0   Base, 2.0.1  Final, 2.0  Final, 2.0.1
+============  ======  ==========  ===========  ==========  ============
+``core_clk``  SS      245.7       246.3        303.2       270.2
+``core_clk``  FF      137.0       137.4        169.2       151.6
+``hclk``      SS      79.4        77.9         91.7        96.1
+``hclk``      FF      44.7        42.2         51.0        53.7
+============  ======  ==========  ===========  ==========  ============
+
+The final's core tree is 33.0 ps shorter at SS than in release 2.0 and the base's 0.6 ps longer, so
+a chip balanced for the final of release 2.0 must be balanced again. The worst slack of each port
+group in the Liberty views changes as well (section 11.7), and the hold margin that the chip keeps
+at FF at every port rises from 7 ps to 9 ps (section 11.8).
