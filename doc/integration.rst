@@ -899,8 +899,9 @@ next group, at a longer wire.
 --------------------
 
 The block's own flow has a scripted metal-only ECO stage on the routed database (``make
-eco-metal``), which run R10 rehearsed on the base of release 1.1 and run R12 on the base and the
-final of release 2.0. A change is given as a list of new gates and connections, drawn from the
+eco-metal``), which run R10 rehearsed on the base of release 1.1, run R12 on the base and the final
+of release 2.0, and run R18 on both revisions of release 2.0.1 (two spare gates on each, with no
+cell added, removed, moved or resized). A change is given as a list of new gates and connections, drawn from the
 edited netlist. Each new gate takes the nearest free spare of its function, its inputs are cut
 from the tie net, and the changed nets are routed again. The stage
 adds, removes, moves and resizes no cell and leaves the fill as it was, so the base layers do not
