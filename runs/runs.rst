@@ -10,9 +10,11 @@ scripts; R1 ran on commit 1ec3505, R2 on commit 8bdd9c8, R3 on commit 8c735fc, R
 R5 on the layout of commit ed9bd2f, R6 on commit fce4d9b, R7 on R6's layouts with the limits of
 commit 35c70d0, R8 on commit 4c77b6f, R9 on commit d828bd7, R10 on R9's routed base with the ECO
 stage of its record, T1 to T19 on commit 71eb1b0, R11 on commit 05184c4, R12 on R11's layouts at
-commit 4c5697a, R13 on commit c80b7ab, the release commit of 2.0, and R14 on the same commit. R13's
-build folder was lost with its machine before its DRC draws ended, so it has no rows and R14
-repeated it. The Slots column names the revision of the final's rows.
+commit 4c5697a, R13 on commit c80b7ab, the release commit of 2.0, R14 on the same commit, R15 on
+commit 9911d6c, R16 on commit 7a4fed9, R17 on commit 4817c7a, the release commit of 2.0.1, and R18
+on R16's layouts at that commit. R13's build folder was lost with its machine before its DRC draws
+ended, so it has no rows and R14 repeated it. R15 was stopped after its electrical check failed, and
+its figures were not read. The Slots column names the revision of the final's rows.
 
 =====  ===================  =========  =====  =====  ======  ========  =====  =======  ======  ============================
 Run    Stage reached        Slots      WNS    TNS    Hold    Overflow  DRC    Area     Cells   Record
@@ -45,6 +47,14 @@ R12    metal-only ECO       20         +74    0      +5.8    0         0      10
 R12    metal-only ECO       20, final  +79    0      +4.9    0         0      11,388   55,630  `ECO on both levels <r12.rst>`_
 R14    release 2.0          20         +74    0      +5.8    0         0      10,224   48,451  `release 2.0 <release-2.0.rst>`_
 R14    release 2.0          20, final  +79    0      +4.9    0         0      11,388   55,630  `release 2.0 <release-2.0.rst>`_
+R15    sign-off, stopped    20         --     --     --      --        --     --       --      `release 2.0.1 <release-2.0.1.rst>`_
+R15    sign-off, stopped    20, final  --     --     --      --        --     --       --      `release 2.0.1 <release-2.0.1.rst>`_
+R16    release 2.0.1        20         +96    0      +5.9    0         0      10,266   48,567  `release 2.0.1 <release-2.0.1.rst>`_
+R16    release 2.0.1        20, final  +74    0      +7.1    0         0      11,339   55,388  `release 2.0.1 <release-2.0.1.rst>`_
+R17    release 2.0.1        20         +96    0      +5.9    0         0      10,266   48,567  `release 2.0.1 <release-2.0.1.rst>`_
+R17    release 2.0.1        20, final  +74    0      +7.1    0         0      11,339   55,388  `release 2.0.1 <release-2.0.1.rst>`_
+R18    metal-only ECO       20         +96    0      +5.9    0         0      10,266   48,567  `ECO on 2.0.1 <r18.rst>`_
+R18    metal-only ECO       20, final  +54    0      +7.1    0         0      11,339   55,388  `ECO on 2.0.1 <r18.rst>`_
 T1     trial, 440 rows      19         +72    0      +5.4    0         0      9,394    47,097  `sizing <sizing.rst>`_
 T2     trial, 440 rows      20         +71    0      +6.7    0         0      9,498    47,410  `sizing <sizing.rst>`_
 T3     trial, 442 rows      20         +88    0      +6.0    0         0      9,502    47,882  `sizing <sizing.rst>`_
